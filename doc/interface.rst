@@ -1,0 +1,498 @@
+Interface of the flush coalescer
+================================
+
+The flush coalescer (top module ``flc``) takes dirty-page and invalidate
+events from the DRAM cache, gathers them into buckets of one target die and
+block, and sends each bucket to the flash back-end as one program-unit
+descriptor. When the back-end completes a stripe, the block sends one notice
+per record back to the cache. This page gives what is seen at the ports and
+registers, fully enough to write a testbench from.
+
+Every stream uses valid and ready. A transfer happens in a cycle of
+``core_clk`` in which both are high. Valid, once high, stays high with its data
+unchanged until the transfer, and ready may rise and fall freely. Every
+functional input and output is registered next to its pin, so no output
+depends combinationally on an input.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``dirty_valid``, ``dirty_ready``
+     - in, out
+     - 1
+     - core
+     - dirty-page event stream
+   * - ``dirty_event``
+     - in
+     - 64
+     - core
+     - event, format below
+   * - ``inval_valid``, ``inval_ready``
+     - in, out
+     - 1
+     - core
+     - invalidate event stream
+   * - ``inval_event``
+     - in
+     - 64
+     - core
+     - event, format below
+   * - ``notice_valid``, ``notice_ready``
+     - out, in
+     - 1
+     - core
+     - notice stream to the cache
+   * - ``notice_data``
+     - out
+     - 64
+     - core
+     - notice, format below
+   * - ``desc_valid``, ``desc_ready``
+     - out, in
+     - 1
+     - core
+     - descriptor stream to the back-end
+   * - ``desc_data``
+     - out
+     - 128
+     - core
+     - descriptor beat
+   * - ``desc_last``
+     - out
+     - 1
+     - core
+     - high on the fifth and last beat of a descriptor
+   * - ``cpl_valid``, ``cpl_ready``
+     - in, out
+     - 1
+     - core
+     - completion stream from the back-end
+   * - ``cpl_data``
+     - in
+     - 32
+     - core
+     - completion, format below
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - apb
+     - write and read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - apb
+     - transfer end and error
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode (scan shift and capture)
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, changed only while every clock is stopped
+   * - ``shift_clk0`` to ``shift_clk3``
+     - in
+     - 1
+     -
+     - scan shift clocks, 200 MHz, one per flop group
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - shift
+     - chain inputs and outputs, chains 8g to 8g+7 on ``shift_clk<g>``
+   * - ``mbist_en``
+     - in
+     - 1
+     - static
+     - runs memory BIST while high
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1
+     - core
+     - BIST finished, BIST found a fault
+
+Formats
+-------
+
+Event (``dirty_event`` and ``inval_event``). The low 32 bits are the record
+that a bucket stores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 21:0
+     - frame
+     - DRAM cache frame of 4 KiB that holds the page
+   * - 31:22
+     - page
+     - page within the block, the sort key inside a bucket
+   * - 43:32
+     - block
+     - block within the die
+   * - 47:44
+     - die
+     - target die
+   * - 63:48
+     - reserved
+     - ignored
+
+The bucket key is ``{die, block}`` (16 bits). An invalidate names a page by
+die, block and page, and its frame field is ignored.
+
+Descriptor. Five beats of ``desc_data``: a header, then records 0 to 15 in
+increasing page order, four per beat, record ``4(k-1)+j`` of beat ``k`` in bits
+``32j+31:32j``. Records at or beyond the record count are zero.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - key
+     - ``{die, block}``
+   * - 23:16
+     - tag
+     - stripe tag ``{generation[1:0], entry[5:0]}``
+   * - 28:24
+     - count
+     - number of records, 1 to 16
+   * - 30:29
+     - reason
+     - 0 full, 1 aged, 2 evicted, 3 flush
+   * - 127:31
+     - zero
+     -
+
+Completion (``cpl_data``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - tag
+     - stripe tag as sent in the header
+   * - 8
+     - failed
+     - 1 when the program failed
+   * - 31:9
+     - reserved
+     - ignored
+
+Notice (``notice_data``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - page
+     - frame, page, block and die, as in the event
+   * - 49:48
+     - action
+     - 0 clean, 1 stays dirty, 2 dropped, 3 requeue
+   * - 50
+     - last
+     - last notice of its stripe
+   * - 58:51
+     - tag
+     - stripe tag of the completion
+   * - 63:59
+     - zero
+     -
+
+The actions mean the following to the cache.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Action
+     - When
+     - The cache
+   * - clean
+     - program passed, page neither dirtied again nor invalidated
+     - marks the page clean, if its frame still holds that page
+   * - stays dirty
+     - the page was dirtied again after the stripe was taken (pass or fail)
+     - keeps the page dirty; it is already queued again
+   * - dropped
+     - the page was invalidated after the stripe was taken (pass or fail)
+     - does nothing
+   * - requeue
+     - program failed, page neither dirtied again nor invalidated
+     - keeps the page dirty and sends a new dirty event for it
+
+Normal operation
+----------------
+
+Intake. Each event stream has its own two-entry input buffer. The block takes
+at most one event per cycle into its pipeline. Events are taken in order of
+acceptance, and when both streams are accepted in the same cycle the
+invalidate is taken first. The cache must not offer an event for a page while
+an older event for the same page is still waiting on the other stream, unless
+it wants the invalidate-first order.
+
+Buckets. A dirty event for a page that is not queued adds its record to the
+bucket of its key, in page order, opening the bucket if needed. A dirty event
+for a page that is already queued is absorbed: the count stays, and the
+record takes the new frame. An invalidate removes a queued record of its page
+and frees the bucket when it becomes empty. An invalidate of a page that is
+not queued changes no bucket. A bucket that reaches 16 records is issued at
+once with reason full and the key restarts empty, so a stream of distinct
+pages to one key gives one descriptor per 16 insertions.
+
+The directory has 128 sets of 4 ways. The set is key bits 6:0. When a new key
+finds its set full, the way with the oldest age stamp (the lowest way on a
+tie) is issued with reason evicted and the new key takes it.
+
+Ageing. An age epoch counter advances every ``AGE_PERIOD`` x 16 core cycles
+while ``CTRL.age_enable`` is set. A bucket records the epoch of its first
+record. It is issued with reason aged once the epoch has advanced twice since
+then, that is between 1 and 2 periods after its first record, plus the time
+to reach it (at most 512 cycles when nothing stalls). The counter does not
+advance while buckets of the due epoch remain.
+
+Flush. Writing 1 to ``CTRL.flush`` issues, with reason flush, every bucket that
+was open when the write took effect. ``STATUS.flush_busy`` reads 1 until the
+last of them has been sent. Buckets opened during the flush may or may not be
+issued by it.
+
+Stripes. A stripe takes a free entry of the in-flight store (64 entries, tags
+``{generation, entry}``, where the generation counts each reuse of an entry
+modulo 4). While no entry is free, the full bucket waits and holds the
+intake. The descriptor is sent on ``desc_*``, five beats back to back while
+``desc_ready`` stays high.
+
+Completion. A completion whose tag is in flight is accepted and produces one
+notice per record of the stripe, in record order, with ``last`` on the final
+one. The entry is freed when its last notice transfers. A completion whose
+tag is not in flight (entry free, or another generation) is dropped with no
+notice and counted in ``CPL_DROPPED``. The block accepts the next completion
+only after the last notice of the previous one has transferred.
+
+Notice actions. Each record of a stripe keeps a state that the events applied
+to its key after the stripe was taken can change. A dirty event for the page
+sets it to stays dirty, and an invalidate sets it to dropped, so the youngest
+event decides. Events that the stripe already holds never change it. The
+action is read when the notice transfers. A notice that transfers in cycle
+``T`` reflects every event accepted in cycle ``T-7`` or earlier, and may or may
+not reflect events accepted in cycles ``T-6`` to ``T``. So the cache must treat a
+clean notice for a page as stays dirty if it had a dirty event for that page
+accepted in the 6 cycles before the notice transferred.
+
+Back-pressure. A full in-flight table or a stalled descriptor stream holds the
+bucket that must leave, and that holds the intake. The notice and completion
+streams never wait on the intake. The cache must drive ``notice_ready``
+independently of ``dirty_ready`` and ``inval_ready``, or the two sides can wait
+on each other.
+
+Throughput. With ``desc_ready`` and ``notice_ready`` high and free entries, the
+block accepts one event per cycle while consecutive events go to the same
+open bucket, and one event per two cycles when consecutive events go to
+different buckets without set conflicts or ageing.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - dirty and invalidate of one page accepted in the same cycle
+     - invalidate first: the page ends queued with the dirty event's frame
+   * - repeat dirty event with another frame
+     - absorbed, the record takes the new frame, the count stays
+   * - invalidate of a queued page
+     - the record is removed, the count falls by one
+   * - invalidate of a page that is not queued and not in flight
+     - no change
+   * - invalidate of an in-flight page
+     - its notice says dropped, unless a later dirty event says stays dirty
+   * - dirty event for an in-flight page
+     - queued again as usual, and its in-flight notice says stays dirty
+   * - re-dirty while the stripe's notices are being sent
+     - the record's notice reflects it by the rule of ``T-7`` above
+   * - completion whose tag is not in flight
+     - dropped and counted, no notice
+   * - failed program
+     - re-dirtied pages stay dirty, invalidated ones are dropped, the rest requeue
+   * - full in-flight table
+     - the full bucket waits, the intake stops until a notice frees an entry
+   * - full directory set
+     - the oldest way is evicted and issued, then the new key takes it
+   * - two buckets due for ageing at once
+     - issued one after the other, order free
+   * - flush while events arrive
+     - every bucket open at the request is issued; newer ones may be
+   * - APB access during a core reset
+     - core registers answer with ``PSLVERR`` = 1, reads give 0, writes are lost
+   * - APB access during an APB reset
+     - not accepted: ``apb_pready`` stays low until the reset has ended
+
+Registers
+---------
+
+APB slave on ``apb_clk`` with one wait state or more. Addresses not listed
+answer with ``PSLVERR`` = 1 and read 0. Core registers are reached through a
+request and acknowledge handshake, so their accesses take several APB
+cycles. Counters are 32 bits, count in the core domain, wrap, and are cleared
+by core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x464C4301
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x2
+     - bit 0 ``flush`` (write 1 starts a flush, reads the busy flag), bit 1 ``age_enable``
+   * - 0x008
+     - ``AGE_PERIOD``
+     - RW
+     - 0x0400
+     - bits 15:0, epoch length in units of 16 core cycles, values below 4 act as 4
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 6:0 entries in flight, bit 8 ``flush_busy``, bit 9 ``mbist_done``, bit 10 ``mbist_fail``
+   * - 0x010
+     - ``EVENTS``
+     - RO
+     - 0
+     - accepted events, both streams
+   * - 0x014
+     - ``STRIPES``
+     - RO
+     - 0
+     - descriptors sent
+   * - 0x018
+     - ``CPL_DROPPED``
+     - RO
+     - 0
+     - completions dropped as not in flight
+   * - 0x01C
+     - ``NOTICES``
+     - RO
+     - 0
+     - notices sent
+   * - 0x020
+     - ``REPEATS``
+     - RO
+     - 0
+     - dirty events absorbed as repeats
+   * - 0x024
+     - ``SCRATCH``
+     - RW
+     - 0
+     - APB-side register, kept across a core reset
+
+Resets
+------
+
+Both resets are asynchronous in assertion and synchronized in their own
+domain, and every flop is reset synchronously behind the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Other domain
+   * - ``core_rst_n``
+     - 40 ns and 36 ``core_clk`` cycles, so that the APB side sees it
+     - intake, buckets, directory valid flags, in-flight store, notices, counters, BIST state, ``CTRL`` and ``AGE_PERIOD``
+     - APB keeps running; core registers answer with an error while the core is in reset
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - APB interface, ``SCRATCH``, the APB side of the handshake
+     - the core keeps running; an access in progress is abandoned and has no effect in the core unless its write had already been applied
+
+While ``core_rst_n`` is low and for up to 4 cycles after it rises, ``dirty_ready``,
+``inval_ready`` and ``cpl_ready`` are low and ``notice_valid``, ``desc_valid``,
+``mbist_done`` and ``mbist_fail`` are low. The first transfer can take place in
+the first cycle that a ready output is high. ``core_rst_n`` must stay low until
+the back-end has finished or cancelled every stripe sent before the reset and
+will send no completion for it, because the in-flight table and its
+generations restart and an old completion could match a new stripe.
+
+Memory BIST
+-----------
+
+While ``mbist_en`` is high (``test_mode`` low), the block runs a March C- test
+over every word and bit of all 11 memories, with the functional ports held
+not ready. ``mbist_done`` rises when the test has finished and
+``mbist_fail`` rises with it if any read mismatched. Both stay until
+``mbist_en`` falls. Lowering ``mbist_en`` clears them and the directory valid
+flags, so the memories' test patterns are never taken as buckets, and normal
+operation resumes with all buckets empty. ``mbist_en`` must not rise while
+stripes are in flight.
+
+Test modes
+----------
+
+In test mode the APB flops run on ``core_clk``. While ``scan_en`` is high every
+memory's chip enable is held low. The 32 chains hold every flop, eight chains
+to each shift clock, and shift on the rising edge. Chain lengths and order are
+given in the scan description delivered with the netlist.

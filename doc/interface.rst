@@ -377,7 +377,7 @@ Requests that meet
    * - APB access during a core reset
      - core registers answer with ``PSLVERR`` = 1, reads give 0, writes are lost
    * - APB access during an APB reset
-     - not accepted: ``apb_pready`` stays low until the reset has ended
+     - not accepted: ``apb_pready`` stays low until 2 cycles after the reset has ended
 
 Registers
 ---------
@@ -410,7 +410,7 @@ by core reset.
      - ``AGE_PERIOD``
      - RW
      - 0x0400
-     - bits 15:0, epoch length in units of 16 core cycles, values below 4 act as 4
+     - bits 15:0, epoch length in units of 16 core cycles; reads give the value written, and values below 4 act as 4
    * - 0x00C
      - ``STATUS``
      - RO
@@ -451,7 +451,10 @@ Resets
 ------
 
 Both resets are asynchronous in assertion and synchronized in their own
-domain, and every flop is reset synchronously behind the synchronizer.
+domain. Every flop that holds control state is reset synchronously behind the
+synchronizer. Registers that only hold data (synchronizer stages, the data
+held across the clock crossing, SRAM read data) are not reset, and no output
+depends on them before a valid flag set after reset.
 
 .. list-table::
    :header-rows: 1
@@ -463,13 +466,13 @@ domain, and every flop is reset synchronously behind the synchronizer.
    * - ``core_rst_n``
      - 40 ns and 36 ``core_clk`` cycles, so that the APB side sees it
      - intake, buckets, directory valid flags, in-flight store, notices, counters, BIST state, ``CTRL`` and ``AGE_PERIOD``
-     - APB keeps running; core registers answer with an error while the core is in reset
+     - APB keeps running; core registers answer with an error while the core is in reset and for up to 4 ``apb_clk`` cycles after ``core_rst_n`` rises
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
      - APB interface, ``SCRATCH``, the APB side of the handshake
-     - the core keeps running; an access in progress is abandoned and has no effect in the core unless its write had already been applied
+     - the core keeps running; ``apb_pready`` is low from the third ``apb_clk`` edge after ``apb_rst_n`` falls until 2 cycles after it rises, and an access cut by the reset gets no ``apb_pready``; its write may or may not have been applied in the core, and is never applied twice
 
-While ``core_rst_n`` is low and for up to 4 cycles after it rises, ``dirty_ready``,
+From the third ``core_clk`` edge after ``core_rst_n`` falls until up to 4 cycles after it rises, ``dirty_ready``,
 ``inval_ready`` and ``cpl_ready`` are low and ``notice_valid``, ``desc_valid``,
 ``mbist_done`` and ``mbist_fail`` are low. The first transfer can take place in
 the first cycle that a ready output is high. ``core_rst_n`` must stay low until
@@ -482,7 +485,7 @@ Memory BIST
 
 While ``mbist_en`` is high (``test_mode`` low), the block runs a March C- test
 over every word and bit of all 11 memories, with the functional ports held
-not ready. ``mbist_done`` rises when the test has finished and
+not ready from the fourth ``core_clk`` edge after ``mbist_en`` rises. ``mbist_done`` rises when the test has finished and
 ``mbist_fail`` rises with it if any read mismatched. Both stay until
 ``mbist_en`` falls. Lowering ``mbist_en`` clears them and the directory valid
 flags, so the memories' test patterns are never taken as buckets, and normal

@@ -260,10 +260,9 @@ The actions mean the following to the cache.
      - The cache
    * - clean
      - program passed, page neither dirtied again nor invalidated
-     - marks the page clean, if its frame still holds that page
-   * - stays dirty
+     - marks the page clean, if its frame still holds that page   * - stays dirty
      - the page was dirtied again after the stripe was taken (pass or fail)
-     - keeps the page dirty; it is already queued again
+     - leaves the page's state as it is; it is already queued again, or a newer stripe has settled it
    * - dropped
      - the page was invalidated after the stripe was taken (pass or fail)
      - does nothing
@@ -323,7 +322,10 @@ Notice actions. Each record of a stripe keeps a state that the events applied
 to its key after the stripe was taken can change. A dirty event for the page
 sets it to stays dirty, and an invalidate sets it to dropped, so the youngest
 event decides. Events that the stripe already holds never change it. The
-action is read when the notice transfers. A notice that transfers in cycle
+action is read when the notice transfers, so the action bits
+(``notice_data[49:48]``) are the one exception to the stream rule above: they
+may change while ``notice_valid`` waits for ``notice_ready``, and the value in
+the transfer cycle counts. A notice that transfers in cycle
 ``T`` reflects every event accepted in cycle ``T-7`` or earlier, and may or may
 not reflect events accepted in cycles ``T-6`` to ``T``. So the cache must treat a
 clean notice for a page as stays dirty if it had a dirty event for that page
@@ -478,7 +480,13 @@ From the third ``core_clk`` edge after ``core_rst_n`` falls until up to 4 cycles
 the first cycle that a ready output is high. ``core_rst_n`` must stay low until
 the back-end has finished or cancelled every stripe sent before the reset and
 will send no completion for it, because the in-flight table and its
-generations restart and an old completion could match a new stripe.
+generations restart and an old completion could match a new stripe. A core
+reset discards the open buckets and the stripes in flight, so the cache must
+treat every page that it sent as dirty and has not seen settled by a notice as
+still dirty, and send it again after the reset.
+
+The back-end sends exactly one completion for each descriptor. Completions may
+come in any order.
 
 Memory BIST
 -----------
@@ -489,8 +497,10 @@ not ready from the fourth ``core_clk`` edge after ``mbist_en`` rises. ``mbist_do
 ``mbist_fail`` rises with it if any read mismatched. Both stay until
 ``mbist_en`` falls. Lowering ``mbist_en`` clears them and the directory valid
 flags, so the memories' test patterns are never taken as buckets, and normal
-operation resumes with all buckets empty. ``mbist_en`` must not rise while
-stripes are in flight.
+operation resumes with all buckets empty. ``mbist_en`` must rise only
+after the cache has stopped both event streams, a flush has ended
+(``STATUS.flush_busy`` low) and ``STATUS`` shows no entry in flight, because
+BIST overwrites the memories that hold the open buckets and the stripes.
 
 Test modes
 ----------

@@ -273,12 +273,12 @@ The actions mean the following to the cache.
 Normal operation
 ----------------
 
-Intake. Each event stream has its own two-entry input buffer. The block takes
-at most one event per cycle into its pipeline. Events are taken in order of
-acceptance, and when both streams are accepted in the same cycle the
-invalidate is taken first. The cache must not offer an event for a page while
-an older event for the same page is still waiting on the other stream, unless
-it wants the invalidate-first order.
+Intake. The block takes at most one event per cycle into its pipeline. Both
+streams can be accepted in one cycle, and the intake then holds one of them
+for a cycle. Events are taken in order of acceptance, and when both streams
+are accepted in the same cycle the invalidate is taken first. The cache must
+not offer an event for a page while an older event for the same page is still
+waiting on the other stream, unless it wants the invalidate-first order.
 
 Buckets. A dirty event for a page that is not queued adds its record to the
 bucket of its key, in page order, opening the bucket if needed. A dirty event
@@ -297,7 +297,8 @@ Ageing. An age epoch counter advances every ``AGE_PERIOD`` x 16 core cycles
 while ``CTRL.age_enable`` is set. A bucket records the epoch of its first
 record. It is issued with reason aged once the epoch has advanced twice since
 then, that is between 1 and 2 periods after its first record, plus the time
-to reach it (at most 512 cycles when nothing stalls). The counter does not
+to reach it (about 8 cycles for each bucket due ahead of it when nothing
+stalls). The counter does not
 advance while buckets of the due epoch remain.
 
 Flush. Writing 1 to ``CTRL.flush`` issues, with reason flush, every bucket that

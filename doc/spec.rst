@@ -68,7 +68,7 @@ Units and pipeline
      - Job
    * - Intake
      - ``flc_intake``
-     - a two-entry buffer per stream, the event queue
+     - one waiting event shared by both streams, the event queue
      - takes at most one event per cycle, invalidate first within a cycle, numbers it, and sends it on the match broadcast and the event queue
    * - Directory
      - ``flc_directory``
@@ -922,7 +922,7 @@ Snapshot to the in-flight store
    * - ``snap_seq``
      - stripe issue, in-flight
      - 8
-     - sequence number of the youngest event that the snapshot holds; the snapshot holds every event of its key up to and including it, and none after
+     - the snapshot holds every event of its key whose sequence number is up to and including this one, and none after; for a full bucket it is the event that fills it, for an aged, evicted or flushed bucket the last event that entered the pipeline ahead of the operation
    * - ``inflight_count``
      - in-flight, registers
      - 7

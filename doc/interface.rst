@@ -508,5 +508,9 @@ Test modes
 
 In test mode the APB flops run on ``core_clk``. While ``scan_en`` is high every
 memory's chip enable is held low. The 32 chains hold every flop, eight chains
-to each shift clock, and shift on the rising edge. Chain lengths and order are
-given in the scan description delivered with the netlist.
+to each shift clock, and shift on the rising edge. The scan flops have an
+inverted output only, so a bit can come out inverted, depending on the number
+of inversions along its chain. The scan description delivered with the
+netlist gives, for each chain, its group, its ports, and its flops in order
+from ``scan_in`` to ``scan_out``, each with the inversion between it and the
+chain output.

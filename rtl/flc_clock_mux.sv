@@ -6,7 +6,23 @@ module flc_clock_mux (
   output logic clk_out
 );
 
-  // test_mode is static, so the select never switches with either clock running.
-  assign clk_out = test_mode ? test_clk : clk_in;
+  logic functional_sel;
+
+  // Kit cells, so that synthesis cannot fold the select into a larger gate
+  // with a consensus term, which would let the deselected clock reach the
+  // flops in timing. test_mode is static, so the select never switches with
+  // either clock running.
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (functional_sel)
+  );
+
+  AO22x2_ASAP7_75t_R u_select (
+    .A1 (test_clk),
+    .A2 (test_mode),
+    .B1 (clk_in),
+    .B2 (functional_sel),
+    .Y  (clk_out)
+  );
 
 endmodule

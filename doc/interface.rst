@@ -330,7 +330,8 @@ the transfer cycle counts. A notice that transfers in cycle
 ``T`` reflects every event accepted in cycle ``T-7`` or earlier, and may or may
 not reflect events accepted in cycles ``T-6`` to ``T``. So the cache must treat a
 clean notice for a page as stays dirty if it had a dirty event for that page
-accepted in the 6 cycles before the notice transferred.
+accepted in the 6 cycles before the notice transferred, or still offered and
+not yet accepted.
 
 Back-pressure. A full in-flight table or a stalled descriptor stream holds the
 bucket that must leave, and that holds the intake. The notice and completion
@@ -487,7 +488,11 @@ treat every page that it sent as dirty and has not seen settled by a notice as
 still dirty, and send it again after the reset.
 
 The back-end sends exactly one completion for each descriptor. Completions may
-come in any order.
+come in any order, but the back-end must program the stripes of one key in the
+order of their descriptors, because an older stripe can hold a page from a
+frame that a newer stripe has since settled. A repeated completion is dropped
+only while fewer than three later descriptors have reused its entry, because
+the generation has two bits.
 
 Memory BIST
 -----------

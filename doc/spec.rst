@@ -930,13 +930,18 @@ Snapshot to the in-flight store
 
 After the snapshot transfers, the in-flight store applies to the new entry
 every matched event of the same key whose sequence number is after
-``snap_seq`` (youngest decides), and then every later match.
+``snap_seq`` (youngest decides), and then every later match. ``applied_valid``
+is registered and comes in broadcast order, at least 2 cycles after the
+event's ``match_valid``, and no event after a snapshot's ``snap_seq`` is applied
+before the cycle in which that snapshot transfers.
 
 Completions and notices
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flc_inflight`` owns ``cpl_*`` and ``notice_*`` and sends counter pulses
-``cpl_dropped`` and ``notice_sent``.
+``cpl_dropped`` and ``notice_sent``. ``cpl_ready`` returns 2 cycles after the
+last notice of a completion transfers, and the tag check waits one cycle when
+a snapshot writes the record SRAMs in the same cycle.
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,66 @@
+#!/bin/sh
+# Build and check the protocol models: model/run.sh [NAME[@CONST=VALUE,...] ...]
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$root/build/model
+mkdir -p "$out"
+
+# The pipeline model runs at several small sizes, since one run with every budget at once takes far longer
+# than five minutes.
+default_runs="flc_messages
+flc_pipeline@EVENT_BUDGET=3,RESET_BUDGET=0,REPEAT_BUDGET=1
+flc_pipeline@EVENT_BUDGET=2,RESET_BUDGET=1,REPEAT_BUDGET=0
+flc_pipeline@KEYS=2,EVENT_BUDGET=2,RESET_BUDGET=0,REPEAT_BUDGET=1"
+
+runs=${*:-$default_runs}
+status=0
+
+for run in $runs; do
+    name=${run%%@*}
+    label=$(echo "$run" | tr '@,=' '_._')
+    source=$root/model/$name.m
+    log=$out/$label.log
+
+    # Constants given after @ replace the model's own values in a copy.
+    cp "$source" "$out/$label.m"
+    if [ "$run" != "$name" ]; then
+        for setting in $(echo "${run#*@}" | tr ',' ' '); do
+            constant=${setting%%=*}
+            value=${setting#*=}
+            if ! grep -q "^  $constant: " "$out/$label.m"; then
+                echo "FAIL $run: no constant $constant in $name"
+                status=1
+                continue 2
+            fi
+            sed -i "s/^  $constant: [0-9]*;/  $constant: $value;/" "$out/$label.m"
+        done
+    fi
+
+    if ! rumur --deadlock-detection stuck --threads 4 --output "$out/$label.c" "$out/$label.m" >"$log" 2>&1; then
+        echo "FAIL $run: rumur could not translate the model (see $log)"
+        status=1
+        continue
+    fi
+
+    if ! cc -std=gnu11 -O2 -mcx16 -o "$out/$label" "$out/$label.c" -lpthread >>"$log" 2>&1; then
+        echo "FAIL $run: the verifier did not compile (see $log)"
+        status=1
+        continue
+    fi
+
+    # A model that needs more than five minutes has grown past its purpose and must be cut down.
+    timeout 300 "$out/$label" >>"$log" 2>&1
+    code=$?
+    if [ $code -eq 124 ]; then
+        echo "FAIL $run: ran past five minutes (see $log)"
+        status=1
+    elif [ $code -ne 0 ] || ! grep -q 'No error found' "$log"; then
+        echo "FAIL $run: exit $code (see $log)"
+        status=1
+    else
+        echo "PASS $run: $(grep -E 'states, .* rules fired' "$log" | tail -1 | tr -s ' \t' ' ')"
+    fi
+done
+
+exit $status

@@ -2,7 +2,7 @@
 package flc_pkg;
 
   // Sizing
-  localparam int INFLIGHT_ENTRIES = 64;
+  localparam int INFLIGHT_ENTRIES = 48;
 
   // Events and records
   localparam int KEY_W = 16;

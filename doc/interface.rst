@@ -379,9 +379,8 @@ Requests that meet
    * - flush while events arrive
      - every bucket open at the request is issued; newer ones may be
    * - APB access during a core reset
-     - core registers answer with ``PSLVERR`` = 1, reads give 0, writes are lost
-   * - APB access during an APB reset
-     - not accepted: ``apb_pready`` stays low until 2 cycles after the reset has ended
+     - core registers answer with ``PSLVERR`` = 1, reads give 0, writes are lost   * - APB access during an APB reset
+     - not answered during the reset; after it, an access cut by the reset ends with ``PSLVERR`` = 1, and one whose setup phase fell in the reset completes normally
 
 Registers
 ---------
@@ -474,9 +473,9 @@ depends on them before a valid flag set after reset.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
      - APB interface, ``SCRATCH``, the APB side of the handshake
-     - the core keeps running; ``apb_pready`` is low from the third ``apb_clk`` edge after ``apb_rst_n`` falls until 2 cycles after it rises, and an access cut by the reset gets no ``apb_pready``; its write may or may not have been applied in the core, and is never applied twice
+     - the core keeps running; ``apb_pready`` is low from the third ``apb_clk`` edge after ``apb_rst_n`` falls until 2 cycles after it rises; an access whose access phase was under way when the reset hit ends after the reset with ``PSLVERR`` = 1, and its write may or may not have been applied in the core, never twice; an access whose setup phase falls in the reset, such as one started in the first cycle after ``apb_rst_n`` rises, completes normally
 
-From the third ``core_clk`` edge after ``core_rst_n`` falls until up to 4 cycles after it rises, ``dirty_ready``,
+From the fourth ``core_clk`` edge after ``core_rst_n`` falls until up to 4 cycles after it rises, ``dirty_ready``,
 ``inval_ready`` and ``cpl_ready`` are low and ``notice_valid``, ``desc_valid``,
 ``mbist_done`` and ``mbist_fail`` are low. The first transfer can take place in
 the first cycle that a ready output is high. ``core_rst_n`` must stay low until

@@ -66,13 +66,17 @@ module flc_apb_regs (
   // Address decode
   logic       idle_seen;
   logic       access;
+  logic       cut_access;
   logic [3:0] word;
   logic       word_mapped;
   logic       word_core;
 
-  // An access phase that was under way when the APB reset hit is abandoned, so
-  // the slave answers only after it has seen the bus outside an access phase.
+  // An access phase that was under way when the APB reset hit is ended with an
+  // error and no effect, so that a master outside the reset never hangs. A setup
+  // phase seen during the reset arms the slave, so an access that starts in the
+  // first cycle after the reset completes normally.
   assign access = apb_psel & apb_penable & ~apb_pready & idle_seen;
+  assign cut_access = apb_psel & apb_penable & ~apb_pready & ~idle_seen;
   assign word = apb_paddr[5:2];
   assign word_mapped = (apb_paddr[11:6] == 6'd0) & (word <= WORD_SCRATCH);
   assign word_core = word_mapped & (word != WORD_ID) & (word != WORD_SCRATCH);
@@ -87,7 +91,7 @@ module flc_apb_regs (
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
-      idle_seen <= 1'b0;
+      idle_seen <= ~apb_psel | ~apb_penable;
       request <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -98,6 +102,11 @@ module flc_apb_regs (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
+
+      if (cut_access) begin
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
+      end
 
       if (access && !word_core) begin
         apb_pready <= 1'b1;

@@ -23,21 +23,93 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "shift_clk0", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "shift_clk1", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "shift_clk2", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "shift_clk3", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "shift_clk0",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "shift_clk1",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "shift_clk2",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "shift_clk3",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "flc_tb",
+    "files": [
+      "models/fakeram_256x128.sv",
+      "models/fakeram7_64x256.sv",
+      "models/fakeram7_128x64.sv",
+      "tb/flc_ref_model.sv",
+      "tb/flc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=shift",
+      "+test=cases",
+      "+test=registers",
+      "+test=notice_window",
+      "+test=resets",
+      "+test=cdc",
+      "+test=bist",
+      "+test=bist_fault +mbist_fault=256x128:17:5:1",
+      "+test=random +seed=17",
+      "+test=random +seed=31"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "tb/flc_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -306,9 +306,10 @@ was open when the write took effect. ``STATUS.flush_busy`` reads 1 until the
 last of them has been sent. Buckets opened during the flush may or may not be
 issued by it.
 
-Stripes. A stripe takes a free entry of the in-flight store (64 entries, tags
-``{generation, entry}``, where the generation counts each reuse of an entry
-modulo 4). While no entry is free, the full bucket waits and holds the
+Stripes. A stripe takes a free entry of the in-flight store (48 entries, set
+by the parameter ``INFLIGHT_ENTRIES`` within 48 to 64, tags ``{generation,
+entry}``, where the generation counts each reuse of an entry modulo 4 and
+starts at 0 after a core reset). While no entry is free, the full bucket waits and holds the
 intake. The descriptor is sent on ``desc_*``, five beats back to back while
 ``desc_ready`` stays high.
 
@@ -379,7 +380,7 @@ Requests that meet
    * - flush while events arrive
      - every bucket open at the request is issued; newer ones may be
    * - APB access during a core reset
-     - core registers answer with ``PSLVERR`` = 1, reads give 0, writes are lost   * - APB access during an APB reset
+     - core registers answer with ``PSLVERR`` = 1, reads give 0, writes are lost; ``ID`` and ``SCRATCH`` answer normally   * - APB access during an APB reset
      - not answered during the reset; after it, an access cut by the reset ends with ``PSLVERR`` = 1, and one whose setup phase fell in the reset completes normally
 
 Registers

@@ -1,11 +1,17 @@
 # Sign-off of the flush coalescer
-include = "signoff/flc.limits.toml"
+include = ["signoff/flc.limits.toml", "signoff/flc_power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flc/synth/flc.v"
 def = "build/flc/10_final.def"
 gds = "build/flc/10_final.gds"
+
+# The core reset comes from the chip's reset controller on the south edge, so it takes the south budget
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "capture", "bist"]
+input_pct = [0.0, 45.0]
 
 # Modes
 [[mode]]

@@ -65,6 +65,7 @@ module flc_apb_regs (
 
   // Address decode
   logic       idle_seen;
+  logic       reset_held;
   logic       access;
   logic       cut_access;
   logic [3:0] word;
@@ -73,8 +74,8 @@ module flc_apb_regs (
 
   // An access phase that was under way when the APB reset hit is ended with an
   // error and no effect, so that a master outside the reset never hangs. A setup
-  // phase seen during the reset arms the slave, so an access that starts in the
-  // first cycle after the reset completes normally.
+  // phase seen during the reset arms the slave for the rest of the reset, so an
+  // access that starts in the last cycles of the reset completes normally.
   assign access = apb_psel & apb_penable & ~apb_pready & idle_seen;
   assign cut_access = apb_psel & apb_penable & ~apb_pready & ~idle_seen;
   assign word = apb_paddr[5:2];
@@ -91,7 +92,8 @@ module flc_apb_regs (
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
-      idle_seen <= ~apb_psel | ~apb_penable;
+      idle_seen <= (idle_seen & reset_held) | ~apb_psel | ~apb_penable;
+      reset_held <= 1'b1;
       request <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -99,6 +101,7 @@ module flc_apb_regs (
       scratch <= 32'd0;
     end else begin
       idle_seen <= idle_seen | ~apb_psel | ~apb_penable;
+      reset_held <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;

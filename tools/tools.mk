@@ -43,10 +43,15 @@ $(FLC_BUILD)/timing/%.summary: $(FLC_BUILD)/5_detail_place.odb flow/timing_repor
 # Equivalence of the last placed netlist with the RTL
 # eqcheck refuses links and inputs in its working folder, so it runs in the real build folder with its
 # inputs one folder below.
+# eqcheck takes a copy of a clock gate for its source only with paired registers and a clock net shared
+# by both, and the scan groups hang each copy from its own group's multiplexer. So the proof takes two
+# jobs: the RTL against the netlist with every copy folded into its source (single.v), then that netlist
+# against the placed one, register by register, with each gate read as the enable of its flops.
 FLC_EQUIV = $(realpath $(FLC_BUILD))/equiv
 FLC_EQUIV_LIBS = $(sort $(wildcard $(addprefix /opt/orfs/flow/platforms/asap7/lib/NLDM/, \
     asap7sc7p5t_*_RVT_SS_nldm_2*.lib* asap7sc7p5t_*_LVT_SS_nldm_2*.lib* \
     fakeram_256x128.lib fakeram7_64x256.lib fakeram7_128x64.lib)))
+FLC_EQUIV_JOB = sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(FLC_EQUIV_LIBS))|' tools/eqcheck.job.in
 $(FLC_BUILD)/equiv/result.txt: $(FLC_BUILD)/4_global_place.odb $(FLC_BUILD)/rtl.f tools/eqcheck.job.in
 	rm -rf $(FLC_BUILD)/equiv && mkdir -p $(FLC_BUILD)/equiv/in
 	$(GATESYN) ref --top flc $(addprefix --lib ,$(FLC_EQUIV_LIBS)) \
@@ -54,13 +59,31 @@ $(FLC_BUILD)/equiv/result.txt: $(FLC_BUILD)/4_global_place.odb $(FLC_BUILD)/rtl.
 	    $$(cat $(FLC_BUILD)/rtl.f) > $(FLC_BUILD)/equiv/ref.log 2>&1 || { tail -20 $(FLC_BUILD)/equiv/ref.log; exit 1; }
 	cp $(FLC_BUILD)/4_global_place.equiv.v $(FLC_EQUIV)/in/net.v
 	cp -r $(FLC_BUILD)/synth/stages $(FLC_EQUIV)/in/stages
+	# Fold each gate copy into its source: drop the copy and move its gated net onto the source's.
+	$(PYTHON) -c 'import re, sys; \
+	    net = open(sys.argv[1]).read(); \
+	    copies = [line.split()[1:3] for line in open(sys.argv[2]) if line.startswith("copy ")]; \
+	    find = lambda name: re.search(r"^ *\w+ +\\?" + re.escape(name) + r" +\((.*?)\);\n", net, re.M | re.S); \
+	    gated = lambda match: re.search(r"\.GCLK\((.*?)\)", match.group(1), re.S).group(1); \
+	    pairs = [(find(copy), gated(find(copy)), gated(find(source))) for copy, source in copies]; \
+	    net = "".join(net[start:end] for start, end in zip([0] + sorted(m.end() for m, _, _ in pairs), sorted(m.start() for m, _, _ in pairs) + [len(net)])); \
+	    net = re.sub(r"\(([^()]*)\)", lambda m: "(" + dict((c, s) for _, c, s in pairs).get(m.group(1), m.group(1)) + ")", net); \
+	    left = [c for _, c, _ in pairs if net.count(c) != 1]; \
+	    sys.exit("fold: nets still in use: " + " ".join(left)) if left else sys.stdout.write(net); \
+	    sys.stderr.write("fold: %d gate copies\n" % len(pairs))' \
+	    $(FLC_EQUIV)/in/net.v $(FLC_BUILD)/gate_copies.txt > $(FLC_EQUIV)/in/single.v
 	# An x in the reference (a read past the end of a vector, say) may take any value in the netlist.
 	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(FLC_EQUIV)/in/ref.findings && echo dont_care || echo free); \
-	sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(FLC_EQUIV_LIBS))|' -e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.job.in > $(FLC_EQUIV)/job.yaml
+	$(FLC_EQUIV_JOB) -e 's|@JOB@|single|' -e 's|@GOLDEN@|ref.v|' -e 's|@CANDIDATE@|single.v|' \
+	    -e "s|@CLAIM@|mode: replace\ngolden_x: $$golden_x\nhints: ['in/stages']|" > $(FLC_EQUIV)/single.yaml
+	$(FLC_EQUIV_JOB) -e 's|@JOB@|copies|' -e 's|@GOLDEN@|single.v|' -e 's|@CANDIDATE@|net.v|' \
+	    -e 's|@CLAIM@|mode: strict\nregisters: paired\nclock_gates: as_enables|' > $(FLC_EQUIV)/copies.yaml
 	@grep -E '^(x|undriven|full_case|parallel_case) ' $(FLC_EQUIV)/in/ref.findings || true
-	cd $(FLC_EQUIV); status=0; $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; echo "eqcheck exit $$status" > result.txt
-	@tail -5 $(FLC_EQUIV)/eqcheck.log; cat $(FLC_EQUIV)/result.txt
-	@grep -qx 'eqcheck exit 0' $(FLC_EQUIV)/result.txt
+	cd $(FLC_EQUIV); for job in single copies; do \
+	    status=0; $(EQCHECK) --config $$job.yaml > $$job.log 2>&1 || status=$$?; echo "$$job: eqcheck exit $$status" >> result.txt; \
+	    tail -3 $$job.log; done
+	@cat $(FLC_EQUIV)/result.txt
+	@test "$$(grep -c ': eqcheck exit 0$$' $(FLC_EQUIV)/result.txt)" = 2
 
 comma := ,
 

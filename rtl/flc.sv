@@ -125,6 +125,7 @@ module flc #(
   logic                  issue_flush_busy;
   logic                  flush_busy;
   logic                  snap_busy;
+  logic                  snap_waiting;
   logic                  row_read;
   logic [ROW_ID_W-1:0]   row_read_id;
   logic                  row_write;
@@ -172,6 +173,7 @@ module flc #(
     .mbist_active        (mbist_active),
     .mbist_clear         (mbist_clear),
     .snap_busy           (snap_busy),
+    .snap_waiting        (snap_waiting),
     .row_read            (row_read),
     .row_read_id         (row_read_id),
     .row_write           (row_write),
@@ -297,6 +299,7 @@ module flc #(
     .load_seq     (load_seq),
     .load_records (load_records),
     .busy         (snap_busy),
+    .waiting      (snap_waiting),
     .flush_busy   (issue_flush_busy),
     .stripe_sent  (stripe_sent),
     .free_tag     (free_tag),

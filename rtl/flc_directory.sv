@@ -32,8 +32,10 @@ module flc_directory
   input  logic                 mbist_active,
   input  logic                 mbist_clear,
 
-  // Snapshot register of the stripe issue is occupied
+  // Snapshot register of the stripe issue is occupied, or still waits for
+  // its in-flight entry
   input  logic                 snap_busy,
+  input  logic                 snap_waiting,
 
   // Bucket store
   output logic                 row_read,
@@ -507,9 +509,12 @@ module flc_directory
   // Stage 5: the insert network runs, the directory row takes its count
   // An insert into a row of 15 records may fill it and needs the snapshot
   // register, so it waits while that register is busy. The count is exact
-  // here, which keeps the event behind a full bucket from waiting.
+  // here, which keeps the event behind a full bucket from waiting. Anything
+  // else waits while a snapshot has not yet transferred, because an event
+  // applied before the transfer would leave the in-flight history before the
+  // new entry could take its younger events from it.
   assign need_snap5 = s5.issue | ((s5.op == OP_DIRTY) & (count5 == COUNT_W'(RECORDS - 1)));
-  assign freeze = produce5 & need_snap5 & snap_busy;
+  assign freeze = (produce5 & need_snap5 & snap_busy) | (s5.valid & snap_waiting);
   assign stage_valid = produce5 & ~freeze;
   assign stage_event = s5.valid & is_event(s5.op) & ~freeze;
   assign stage_op = s5.op;
@@ -615,18 +620,21 @@ module flc_directory
     end
   end
 
+  // The tick restarts at 1, so the compare needs no adder and an epoch still
+  // lasts AGE_PERIOD x 16 cycles. The compare is not an exact match because
+  // AGE_PERIOD can be lowered below the count already reached.
   always_ff @(posedge clk) begin
     if (rst | mbist_clear) begin
-      tick <= '0;
+      tick <= 20'd1;
       tick_done <= 1'b0;
       epoch <= '0;
     end else if (advance) begin
-      tick <= '0;
+      tick <= 20'd1;
       tick_done <= 1'b0;
       epoch <= epoch + 1'b1;
     end else if (cfg_age_enable & ~tick_done) begin
       tick <= tick + 1'b1;
-      tick_done <= tick == {cfg_age_period, 4'h0} - 20'd1;
+      tick_done <= tick[19:4] >= cfg_age_period;
     end
   end
 

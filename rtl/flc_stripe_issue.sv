@@ -17,6 +17,7 @@ module flc_stripe_issue
   input  logic [SEQ_W-1:0]        load_seq,
   input  logic [ROW_W-1:0]        load_records,
   output logic                    busy,
+  output logic                    waiting,
   output logic                    flush_busy,
   output logic                    stripe_sent,
 
@@ -128,6 +129,7 @@ module flc_stripe_issue
   end
 
   assign busy = held;
+  assign waiting = snap_valid & ~snap_ready;
   assign flush_busy = (held & (reason == REASON_FLUSH)) | (desc_valid & output_flush);
 
 endmodule

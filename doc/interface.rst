@@ -260,7 +260,8 @@ The actions mean the following to the cache.
      - The cache
    * - clean
      - program passed, page neither dirtied again nor invalidated
-     - marks the page clean, if its frame still holds that page   * - stays dirty
+     - marks the page clean, if its frame still holds that page
+   * - stays dirty
      - the page was dirtied again after the stripe was taken (pass or fail)
      - leaves the page's state as it is; it is already queued again, or a newer stripe has settled it
    * - dropped
@@ -380,7 +381,8 @@ Requests that meet
    * - flush while events arrive
      - every bucket open at the request is issued; newer ones may be
    * - APB access during a core reset
-     - core registers answer with ``PSLVERR`` = 1, reads give 0, writes are lost; ``ID`` and ``SCRATCH`` answer normally   * - APB access during an APB reset
+     - core registers answer with ``PSLVERR`` = 1, reads give 0, writes are lost; ``ID`` and ``SCRATCH`` answer normally
+   * - APB access during an APB reset
      - not answered during the reset; after it, an access cut by the reset ends with ``PSLVERR`` = 1, and one whose setup phase fell in the reset completes normally
 
 Registers
@@ -454,8 +456,9 @@ by core reset.
 Resets
 ------
 
-Both resets are asynchronous in assertion and synchronized in their own
-domain. Every flop that holds control state is reset synchronously behind the
+Both resets may change at any time, with no relation to any clock. Each is
+synchronized in its own domain, so it acts only while that domain's clock
+runs. Every flop that holds control state is reset synchronously behind the
 synchronizer. Registers that only hold data (synchronizer stages, the data
 held across the clock crossing, SRAM read data) are not reset, and no output
 depends on them before a valid flag set after reset.

@@ -35,7 +35,7 @@ proc macro_plan {} {
     set bucket_master [[dict get $buckets A0] getMaster]
     set bucket_width [expr {double([$bucket_master getWidth]) / $unit}]
     set bucket_height [expr {double([$bucket_master getHeight]) / $unit}]
-    set row_y [snap_down [expr {$top - $bucket_height}] $bottom $::row_height]
+    set row_y [snap_down [expr {$top - $bucket_height}] $bottom $::macro_y_step]
     set x $left
     set boundaries {}
     for {set k 0} {$k < 4} {incr k} {
@@ -43,7 +43,7 @@ proc macro_plan {} {
         dict set plan [[dict get $buckets A$k] getName] [list $x $row_y MY]
         set x [snap_up [expr {$x + $bucket_width + $::channel_width}] $left $::site_width]
         dict set plan [[dict get $buckets B$k] getName] [list $x $row_y R0]
-        set x [snap_up [expr {$x + $bucket_width}] $left $::site_width]
+        set x [snap_up [expr {$x + $bucket_width + $::pair_gap}] $left $::site_width]
     }
 
     # In-flight SRAMs under slices 0-1 and 2-3, centred on the boundary between the pairs
@@ -52,14 +52,14 @@ proc macro_plan {} {
         set width [expr {double([[$inst getMaster] getWidth]) / $unit}]
         set height [expr {double([[$inst getMaster] getHeight]) / $unit}]
         set x [snap_down [expr {$boundary - $width / 2}] $left $::site_width]
-        set y [snap_down [expr {$row_y - $::inflight_gap - $height}] $bottom $::row_height]
+        set y [snap_down [expr {$row_y - $::inflight_gap - $height}] $bottom $::macro_y_step]
         dict set plan [$inst getName] [list $x $y R0]
     }
 
     # Directory flush with the west edge, near the intake
     set inst [lindex $directory 0]
     set height [expr {double([[$inst getMaster] getHeight]) / $unit}]
-    set y [snap_down [expr {$row_y - $::directory_gap - $height}] $bottom $::row_height]
+    set y [snap_down [expr {$row_y - $::directory_gap - $height}] $bottom $::macro_y_step]
     dict set plan [$inst getName] [list $left $y MY]
     return $plan
 }

@@ -48,6 +48,11 @@ set inflight_first_pattern {\\?\[0\\?\]|_low?\M|_0\M}
 # cells beside their pins, and about 300 nets (read row, write row, BIST data) leave at the channel's
 # south end. 15.12 um gives 485 vertical tracks on M3, M5 and M7 at half use, and about 700 um2 of rows.
 set channel_width 15.12
+# Pairs stand 2.16 um apart, so that the M4 pins of back-to-back SRAMs keep their spacing.
+set pair_gap 2.16
+# Macro rows start on a multiple of 2.16 um from the core, where the 0.27 um rows meet the 48 nm M4
+# track grid; an SRAM 12 nm off that grid left every pin of its dense edge off track.
+set macro_y_step 2.16
 set inflight_gap 10.8
 set directory_gap 10.8
 set macro_halo 1.08

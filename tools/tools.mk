@@ -8,26 +8,38 @@ PYTHON ?= python3
 FLC_BUILD ?= build/flc
 FLC_DESIGN ?= design.json
 FLC_MODES := func shift capture bist
+FLC_MODE_SDC = $(addprefix constraints/,$(addsuffix .sdc,$(FLC_MODES)))
+STAMP_DIR = $(FLC_BUILD)/stamps
+
+# Simulator for the netlist checks of scripts/ (scan shift, four-state, BIST)
+export SCAN_SIMULATOR := poppy sim -f {filelist} --top {top} -nospecify --threads 4 --build-threads 4
 FLC_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLC_DESIGN)"))["files"]))' 2>/dev/null)
 FLC_FLOW := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/macro_plan.tcl $(wildcard flow/scan_*.tcl)
 
 # Synthesis
-$(FLC_BUILD)/rtl.f: $(FLC_DESIGN)
+$(FLC_BUILD)/rtl.f: $(STAMP_DIR)/design.sha
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(FLC_DESIGN)"))["files"]))' > $@
 
-$(FLC_BUILD)/synth/flc.v: $(FLC_BUILD)/rtl.f $(FLC_RTL) constraints/func.sdc tools/synth.tcl
+STAMP_INPUTS_synth = $(FLC_DESIGN) $(FLC_RTL) constraints/func.sdc tools/synth.tcl
+$(FLC_BUILD)/synth/flc.v: $(FLC_BUILD)/rtl.f $(STAMP_DIR)/synth.sha
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $(FLC_BUILD)/rtl.f constraints/func.sdc $(FLC_BUILD)/synth > $(FLC_BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(FLC_BUILD)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(FLC_BUILD)/synth/synth.log
 
-# Layout stages, each from the one before
-$(FLC_BUILD)/1_floorplan.odb: $(FLC_BUILD)/synth/flc.v flow/floorplan.tcl constraints/func.sdc $(FLC_FLOW)
-$(FLC_BUILD)/2_tapcell.odb: $(FLC_BUILD)/1_floorplan.odb flow/tapcell.tcl
-$(FLC_BUILD)/3_power_grid.odb: $(FLC_BUILD)/2_tapcell.odb flow/power_grid.tcl
-$(FLC_BUILD)/4_global_place.odb: $(FLC_BUILD)/3_power_grid.odb flow/global_place.tcl
-$(FLC_BUILD)/5_detail_place.odb: $(FLC_BUILD)/4_global_place.odb flow/detail_place.tcl
+# Layout stages, each from the one before and from the content stamp of its scripts
+STAMP_INPUTS_design = $(FLC_DESIGN)
+STAMP_INPUTS_1_floorplan = flow/floorplan.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
+STAMP_INPUTS_2_tapcell = flow/tapcell.tcl $(FLC_FLOW)
+STAMP_INPUTS_3_power_grid = flow/power_grid.tcl $(FLC_FLOW)
+STAMP_INPUTS_4_global_place = flow/global_place.tcl $(FLC_FLOW)
+STAMP_INPUTS_5_detail_place = flow/detail_place.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
+$(FLC_BUILD)/1_floorplan.odb: $(FLC_BUILD)/synth/flc.v $(STAMP_DIR)/1_floorplan.sha
+$(FLC_BUILD)/2_tapcell.odb: $(FLC_BUILD)/1_floorplan.odb $(STAMP_DIR)/2_tapcell.sha
+$(FLC_BUILD)/3_power_grid.odb: $(FLC_BUILD)/2_tapcell.odb $(STAMP_DIR)/3_power_grid.sha
+$(FLC_BUILD)/4_global_place.odb: $(FLC_BUILD)/3_power_grid.odb $(STAMP_DIR)/4_global_place.sha
+$(FLC_BUILD)/5_detail_place.odb: $(FLC_BUILD)/4_global_place.odb $(STAMP_DIR)/5_detail_place.sha
 
 stage_script = flow/$(shell echo $(1) | sed 's/^[0-9]_//').tcl
 $(FLC_BUILD)/%.odb:
@@ -35,7 +47,8 @@ $(FLC_BUILD)/%.odb:
 	@tail -1 $(FLC_BUILD)/$*.log
 
 # Timing of the placed design in every mode
-$(FLC_BUILD)/timing/%.summary: $(FLC_BUILD)/5_detail_place.odb flow/timing_report.tcl constraints/%.sdc
+STAMP_INPUTS_timing = flow/timing_report.tcl $(FLC_MODE_SDC)
+$(FLC_BUILD)/timing/%.summary: $(FLC_BUILD)/5_detail_place.odb $(STAMP_DIR)/timing.sha
 	@mkdir -p $(@D)
 	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_MODE=$* $(LAYPNR) -exit flow/timing_report.tcl > $(FLC_BUILD)/timing/$*.log 2>&1 || { tail -30 $(FLC_BUILD)/timing/$*.log; exit 1; }
 	@cat $@
@@ -52,7 +65,8 @@ FLC_EQUIV_LIBS = $(sort $(wildcard $(addprefix /opt/orfs/flow/platforms/asap7/li
     asap7sc7p5t_*_RVT_SS_nldm_2*.lib* asap7sc7p5t_*_LVT_SS_nldm_2*.lib* \
     fakeram_256x128.lib fakeram7_64x256.lib fakeram7_128x64.lib)))
 FLC_EQUIV_JOB = sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(FLC_EQUIV_LIBS))|' tools/eqcheck.job.in
-$(FLC_BUILD)/equiv/result.txt: $(FLC_BUILD)/4_global_place.odb $(FLC_BUILD)/rtl.f tools/eqcheck.job.in
+STAMP_INPUTS_equiv = tools/eqcheck.job.in $(FLC_RTL)
+$(FLC_BUILD)/equiv/result.txt: $(FLC_BUILD)/4_global_place.odb $(FLC_BUILD)/rtl.f $(STAMP_DIR)/equiv.sha
 	rm -rf $(FLC_BUILD)/equiv && mkdir -p $(FLC_BUILD)/equiv/in
 	$(GATESYN) ref --top flc $(addprefix --lib ,$(FLC_EQUIV_LIBS)) \
 	    --remove-port scan_out -o $(FLC_EQUIV)/in/ref.v --findings $(FLC_EQUIV)/in/ref.findings \
@@ -96,3 +110,70 @@ timing-report: $(addprefix $(FLC_BUILD)/timing/,$(addsuffix .summary,$(FLC_MODES
 equiv: $(FLC_BUILD)/equiv/result.txt
 floorplan-check: $(FLC_BUILD)/5_detail_place.odb
 	FLC_RESULTS=$(abspath $(FLC_BUILD)) $(LAYPNR) -exit scripts/check_floorplan.tcl
+
+# Clock tree, routing, ECO and hand-off
+
+FLC_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+
+# Stages after placement, each from the one before, run by the generic %.odb recipe
+# stage_script strips one digit; 10_final has its own recipe below.
+STAMP_INPUTS_6_cts = flow/cts.tcl tools/cts_hook.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
+STAMP_INPUTS_7_global_route = flow/global_route.tcl $(FLC_FLOW)
+STAMP_INPUTS_8_detail_route = flow/detail_route.tcl $(FLC_FLOW)
+STAMP_INPUTS_9_eco = flow/eco.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
+STAMP_INPUTS_10_final = flow/finish.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
+$(FLC_BUILD)/6_cts.odb: $(FLC_BUILD)/5_detail_place.odb $(STAMP_DIR)/6_cts.sha
+$(FLC_BUILD)/7_global_route.odb: $(FLC_BUILD)/6_cts.odb $(STAMP_DIR)/7_global_route.sha
+$(FLC_BUILD)/8_detail_route.odb: $(FLC_BUILD)/7_global_route.odb $(STAMP_DIR)/8_detail_route.sha
+$(FLC_BUILD)/9_eco.odb: $(FLC_BUILD)/8_detail_route.odb $(STAMP_DIR)/9_eco.sha
+
+# Final database, netlists, SPEF, SDC by mode and LEF abstract
+$(FLC_BUILD)/10_final.odb: $(FLC_BUILD)/9_eco.odb $(STAMP_DIR)/10_final.sha
+	FLC_RESULTS=$(abspath $(FLC_BUILD)) $(LAYPNR) -exit flow/finish.tcl > $(FLC_BUILD)/10_final.log 2>&1 \
+	    || { tail -30 $(FLC_BUILD)/10_final.log; exit 1; }
+
+# Liberty views, one session a corner
+$(FLC_BUILD)/10_final_%.lib: $(FLC_BUILD)/10_final.odb
+	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_VIEW_CORNER=$* $(LAYPNR) -exit flow/finish.tcl > $(FLC_BUILD)/10_final_$*.log 2>&1 \
+	    || { tail -30 $(FLC_BUILD)/10_final_$*.log; exit 1; }
+
+# GDS with the kit's cell layouts; the SRAMs have none and keep their LEF pins
+FLC_GDS_LEFS := $(FLC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(FLC_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLC_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(FLC_PLATFORM)/lef/fakeram_256x128.lef $(FLC_PLATFORM)/lef/fakeram7_64x256.lef $(FLC_PLATFORM)/lef/fakeram7_128x64.lef
+$(FLC_BUILD)/10_final.gds: $(FLC_BUILD)/10_final.odb scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py --def $(FLC_BUILD)/10_final.def --tech $(FLC_PLATFORM)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(FLC_GDS_LEFS)) \
+	    --gds $(FLC_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds --gds $(FLC_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	    --abstract 'fakeram*' --top flc --output $@
+
+# Congestion picture: the global route's report drawn over the placed cells
+$(FLC_BUILD)/7_global_route.png: $(FLC_BUILD)/7_global_route.odb scripts/finish_picture.py
+	$(PYTHON) scripts/finish_picture.py $(FLC_BUILD)/7_global_route.def --tech $(FLC_PLATFORM)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(FLC_GDS_LEFS)) --layers $(FLC_PLATFORM)/KLayout/asap7.lyp --show 19 --show 235 \
+	    --markers $(FLC_BUILD)/7_global_route.congestion.rpt --width 800 --output $@
+
+# Layout picture for the README, metals M4 to M7
+$(FLC_BUILD)/flc.png: $(FLC_BUILD)/10_final.gds scripts/finish_picture.py
+	$(PYTHON) scripts/finish_picture.py $< --layers $(FLC_PLATFORM)/KLayout/asap7.lyp \
+	    --show 40 --show 50 --show 60 --show 70 --width 800 --output $@
+
+# Shift stagger at every flop on the extracted final layout, one corner a run (SS or FF)
+OPENROAD ?= openroad
+FLC_LIBS_SS = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(sort $(wildcard \
+    $(FLC_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
+    $(addprefix $(FLC_PLATFORM)/lib/NLDM/,fakeram_256x128.lib fakeram7_64x256.lib fakeram7_128x64.lib)
+FLC_LIBS_FF = $(subst _SS_,_FF_,$(FLC_LIBS_SS))
+$(FLC_BUILD)/10_final.stagger_%.txt: $(FLC_BUILD)/10_final.odb scripts/scan_stagger.tcl constraints/shift.sdc
+	SCAN_CORNER=$* SCAN_LEF="$(FLC_GDS_LEFS)" SCAN_LIBERTY="$(FLC_LIBS_$*)" SCAN_DEF=$(FLC_BUILD)/10_final.def \
+	    SCAN_SDC=constraints/shift.sdc SCAN_SPEF=$(FLC_BUILD)/10_final.spef \
+	    $(OPENROAD) -exit scripts/scan_stagger.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@tail -2 $@
+
+.PHONY: cts global-route detail-route eco handoff
+cts: $(FLC_BUILD)/6_cts.odb
+global-route: $(FLC_BUILD)/7_global_route.odb $(FLC_BUILD)/7_global_route.png
+detail-route: $(FLC_BUILD)/8_detail_route.odb
+eco: $(FLC_BUILD)/9_eco.odb
+handoff: $(FLC_BUILD)/10_final.gds $(FLC_BUILD)/10_final_ss.lib $(FLC_BUILD)/10_final_ff.lib $(FLC_BUILD)/flc.png \
+    $(FLC_BUILD)/10_final.stagger_SS.txt $(FLC_BUILD)/10_final.stagger_FF.txt

@@ -5,6 +5,9 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 PYTHON ?= python3
 
+# The layout tool under a neutral name, for the Makefile's own checks
+LAYOUT_TOOL = $(LAYPNR)
+
 FLC_BUILD ?= build/flc
 FLC_DESIGN ?= design.json
 FLC_MODES := func shift capture bist

@@ -61,3 +61,58 @@ model:
 
 clean:
 	rm -rf build/flc build/signoff build/model
+
+# Run-time SRAM views for power and IR, generated from the kit's views
+POWER_LIB = $(FLC_BUILD)/power_lib
+$(POWER_LIB)/fakeram_256x128.lib: scripts/sram_power_views.py
+	$(PYTHON) scripts/sram_power_views.py $(POWER_LIB)
+
+# IR feed points under the bump pads, from the routed layout
+power-sources: $(FLC_BUILD)/10_final.odb scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $(FLC_BUILD)/10_final.def signoff/flc_power.toml
+
+# Own checks of the final layout and netlist, each a target of its own so that make -k runs them all
+FINAL_NETLIST = $(FLC_BUILD)/10_final.v
+OWN = build/own
+OWN_CHECKS = own-chains own-scan-shift own-xcheck-rtl own-xcheck-netlist own-bist own-hold-buffers own-slvt \
+    own-stagger own-ir-shift own-floorplan
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+$(OWN_CHECKS): $(FLC_BUILD)/10_final.odb
+	@mkdir -p $(OWN)
+
+own-chains:
+	SCAN_LEF="$(KIT_LEF)" SCAN_LIBERTY="$(KIT_LIBERTY_SS)" SCAN_DEF=$(FLC_BUILD)/10_final.def \
+	    SCAN_SDC=constraints/shift.sdc SCAN_CHAINS=$(FLC_BUILD)/scan_chains.txt \
+	    $(OPENROAD) -threads 4 -exit scripts/scan_check_chains.tcl 2>&1 | tee $(OWN)/chains.log
+own-scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLC_BUILD)/scan_chains.txt \
+	    $(addprefix --model ,$(wildcard models/*.sv)) --workdir $(OWN)/scan_shift 2>&1 | tee $(OWN)/scan_shift.log
+own-xcheck-rtl:
+	$(PYTHON) scripts/xcheck.py --workdir $(OWN)/xcheck_rtl 2>&1 | tee $(OWN)/xcheck_rtl.log
+own-xcheck-netlist:
+	$(PYTHON) scripts/xcheck.py --netlist $(FINAL_NETLIST) --workdir $(OWN)/xcheck_netlist 2>&1 | tee $(OWN)/xcheck_netlist.log
+own-bist:
+	$(PYTHON) scripts/netlist_bist.py $(FINAL_NETLIST) 2>&1 | tee $(OWN)/bist.log
+own-hold-buffers:
+	$(PYTHON) scripts/check_targets.py hold_buffers --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) 2>&1 | tee $(OWN)/hold_buffers.log
+own-slvt:
+	$(PYTHON) scripts/check_targets.py slvt --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) 2>&1 | tee $(OWN)/slvt.log
+own-stagger: $(FLC_BUILD)/10_final.stagger_SS.txt $(FLC_BUILD)/10_final.stagger_FF.txt
+	grep -h -E "PASS|FAIL" $^ | tee $(OWN)/stagger.log
+	! grep -q FAIL $(OWN)/stagger.log
+own-ir-shift: $(POWER_LIB)/fakeram_256x128.lib
+	IR_DEF=$(FLC_BUILD)/10_final.def IR_SRAM_LIBS=$(POWER_LIB) IR_OUT=$(abspath $(OWN))/ir_shift \
+	    $(OPENROAD) -threads 4 -exit scripts/ir_shift.tcl 2>&1 | tee $(OWN)/ir_shift.log
+own-floorplan:
+	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_CHECK_DB=$(abspath $(FLC_BUILD))/10_final.odb \
+	    $(LAYOUT_TOOL) -exit scripts/check_floorplan.tcl 2>&1 | tee $(OWN)/floorplan.log
+
+# Whole sign-off from a clean build: every stage to GDS, the command on both workloads, and the own checks.
+# Every part runs, and the target fails at the end if any part failed.
+signoff: handoff $(POWER_LIB)/fakeram_256x128.lib
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/flc || status=1; \
+	$(SIGNOFF) run signoff/flc_shift.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/flc-shift || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

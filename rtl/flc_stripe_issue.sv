@@ -1,7 +1,9 @@
 // Stripe issue: holds one snapshot, hands it to the in-flight store, which
 // names its stripe tag, and sends it as a descriptor of a header and four
-// record beats. The snapshot register is free again once its last record beat
-// is in the output register.
+// record beats. Beats go through two beat registers used in turn, and the pins
+// show the one that a registered pointer selects, so desc_ready reaches only
+// the pointer and the valid flags. The snapshot register is free again once
+// its last record beat is in a beat register.
 module flc_stripe_issue
   import flc_pkg::*;
 (
@@ -38,6 +40,8 @@ module flc_stripe_issue
 );
 
   localparam int BEATS = 5;
+  localparam int POINTER_COPIES = 8;
+  localparam int SLICE = 128 / POINTER_COPIES;
 
   // Snapshot register
   logic                    held;
@@ -46,16 +50,24 @@ module flc_stripe_issue
   logic [STRIPE_TAG_W-1:0] tag;
   logic [2:0]              beat;
 
+  // Beat registers
+  logic [1:0][127:0]       beat_store;
+  logic [1:0]              beat_last;
+  logic [1:0]              beat_flush;
+  logic [1:0]              beat_full;
+  logic                    fill_pointer;
+  logic [POINTER_COPIES-1:0] read_pointer;
+
   logic                    handshake;
-  logic                    output_free;
-  logic                    send;
+  logic                    fill;
+  logic                    taken;
+  logic [1:0]              full_next;
   logic [STRIPE_TAG_W-1:0] header_tag;
   logic [127:0]            beat_data;
 
   assign snap_valid = held & ~handed;
   assign handshake = snap_valid & snap_ready;
-  assign output_free = ~desc_valid | desc_ready;
-  assign send = held & output_free & (handed | handshake);
+  assign fill = held & (handed | handshake) & ~beat_full[fill_pointer];
   assign header_tag = handed ? tag : free_tag;
 
   always_comb begin
@@ -81,7 +93,7 @@ module flc_stripe_issue
       if (handshake) begin
         handed <= 1'b1;
       end
-      if (send) begin
+      if (fill) begin
         beat <= beat + 1'b1;
         if (beat == 3'(BEATS - 1)) begin
           held <= 1'b0;
@@ -105,31 +117,58 @@ module flc_stripe_issue
     end
   end
 
-  // Output register at the pins
-  logic output_flush;
-
+  // Beat register load
+  // The enable comes from flops only. A register whose beat transferred in
+  // cycle T shows empty in T+1 and is reloaded at the end of T+1, while the
+  // other register is at the pins, so beats still go out back to back.
   always_ff @(posedge clk) begin
     if (rst) begin
-      desc_valid <= 1'b0;
-      desc_last <= 1'b0;
-      desc_data <= '0;
-      output_flush <= 1'b0;
-      stripe_sent <= 1'b0;
-    end else begin
-      stripe_sent <= desc_valid & desc_ready & desc_last;
-      if (send) begin
-        desc_valid <= 1'b1;
-        desc_last <= beat == 3'(BEATS - 1);
-        desc_data <= beat_data;
-        output_flush <= reason == REASON_FLUSH;
-      end else if (desc_ready) begin
-        desc_valid <= 1'b0;
-      end
+      beat_store <= '0;
+      beat_last <= '0;
+      beat_flush <= '0;
+      fill_pointer <= 1'b0;
+    end else if (fill) begin
+      beat_store[fill_pointer] <= beat_data;
+      beat_last[fill_pointer] <= beat == 3'(BEATS - 1);
+      beat_flush[fill_pointer] <= reason == REASON_FLUSH;
+      fill_pointer <= ~fill_pointer;
     end
   end
 
+  // Transfer at the pins
+  assign taken = desc_valid & desc_ready;
+  assign full_next[0] = (beat_full[0] & ~(taken & ~read_pointer[0])) | (fill & ~fill_pointer);
+  assign full_next[1] = (beat_full[1] & ~(taken & read_pointer[0])) | (fill & fill_pointer);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_full <= '0;
+      read_pointer <= '0;
+      desc_valid <= 1'b0;
+      stripe_sent <= 1'b0;
+    end else begin
+      beat_full <= full_next;
+      if (taken) begin
+        read_pointer <= ~read_pointer;
+      end
+      desc_valid <= |full_next;
+      stripe_sent <= taken & desc_last;
+    end
+  end
+
+  // The pins see one 2:1 multiplexer after the beat registers. The output
+  // delay of 55% of the period leaves about 460 ps after the clock edge for
+  // clock to output, this level and the wire. The pointer is kept in equal
+  // copies, each selecting 16 bits, to keep its fan-out tree short.
+  always_comb begin
+    for (int part = 0; part < POINTER_COPIES; part++) begin
+      desc_data[part*SLICE +: SLICE] = beat_store[read_pointer[part]][part*SLICE +: SLICE];
+    end
+  end
+  assign desc_last = beat_last[read_pointer[0]];
+
   assign busy = held;
   assign waiting = snap_valid & ~snap_ready;
-  assign flush_busy = (held & (reason == REASON_FLUSH)) | (desc_valid & output_flush);
+  assign flush_busy = (held & (reason == REASON_FLUSH)) | (|(beat_full & beat_flush));
 
 endmodule

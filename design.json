@@ -89,8 +89,9 @@
       "+test=cdc",
       "+test=bist",
       "+test=bist_fault +mbist_fault=256x128:17:5:1",
-      "+test=random +seed=17",
-      "+test=random +seed=31"
+      "+test=random +seed=1",
+      "+test=random +seed=29",
+      "+test=replay"
     ]
   },
   "spec": "doc/spec.rst",

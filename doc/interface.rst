@@ -493,9 +493,8 @@ still dirty, and send it again after the reset.
 The back-end sends exactly one completion for each descriptor. Completions may
 come in any order, but the back-end must program the stripes of one key in the
 order of their descriptors, because an older stripe can hold a page from a
-frame that a newer stripe has since settled. A repeated completion is dropped
-only while fewer than three later descriptors have reused its entry, because
-the generation has two bits.
+frame that a newer stripe has since settled. A repeated completion is dropped only while at most three later descriptors
+have reused its entry, because the generation has two bits.
 
 Memory BIST
 -----------

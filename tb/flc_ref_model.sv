@@ -9,7 +9,9 @@
 
 package flc_ref_pkg;
 
-  localparam int ENTRIES = 64;
+  // Usable in-flight entries, and the entry numbers that a tag can name
+  localparam int ENTRIES = 48;
+  localparam int TAG_ENTRIES = 64;
 
   // An event accepted this many unstalled cycles before a descriptor must be
   // in that descriptor's bucket. No bound is stated at the ports, so we take
@@ -126,8 +128,8 @@ package flc_ref_pkg;
   class flc_ref_model;
     key_state keys[bit [15:0]];
     page_history history[bit [25:0]];
-    stripe inflight[ENTRIES];
-    int last_generation[ENTRIES];
+    stripe inflight[TAG_ENTRIES];
+    int last_generation[TAG_ENTRIES];
     int inflight_count;
 
     // Completion being answered
@@ -163,9 +165,10 @@ package flc_ref_pkg;
     function void reset();
       keys.delete();
       history.delete();
+      // Generations restart, so the first use of every entry is generation 0
       foreach (inflight[i]) begin
         inflight[i] = null;
-        last_generation[i] = -1;
+        last_generation[i] = 3;
       end
       inflight_count = 0;
       active = null;
@@ -380,9 +383,11 @@ package flc_ref_pkg;
       // In-flight entry
       index = tag[5:0];
       generation = tag[7:6];
+      if (index >= ENTRIES)
+        return $sformatf("tag %02h names entry %0d of %0d", tag, index, ENTRIES);
       if (inflight[index] != null)
         return $sformatf("tag %02h given while entry %0d is in flight", tag, index);
-      if (last_generation[index] >= 0 && generation != (last_generation[index] + 1) % 4)
+      if (generation != (last_generation[index] + 1) % 4)
         return $sformatf("tag %02h follows generation %0d of entry %0d", tag, last_generation[index], index);
       if (inflight_count >= ENTRIES)
         return "more stripes in flight than entries";
@@ -536,7 +541,7 @@ package flc_ref_pkg;
 
     // A tag that is certain to be out of flight for a while
     function bit entry_used(bit [5:0] index);
-      return inflight[index] != null || last_generation[index] >= 0;
+      return index < ENTRIES;
     endfunction
 
     function bit [7:0] stale_tag(bit [5:0] index);

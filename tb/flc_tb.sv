@@ -220,6 +220,8 @@ module flc_tb;
   int cpl_fail_percent = 0;
   int cpl_stale_percent = 0;
   bit cpl_hold = 0;
+  bit cpl_auto = 1;
+  bit [31:0] cpl_direct[$];
   bit [31:0] cpl_queue[$];
   longint cpl_due[$];
   bit cpl_fired = 0;
@@ -236,6 +238,10 @@ module flc_tb;
       cpl_valid = 0;
       cpl_queue.delete();
       cpl_due.delete();
+      cpl_direct.delete();
+    end else if (!cpl_valid && cpl_direct.size() > 0) begin
+      cpl_data = cpl_direct.pop_front();
+      cpl_valid = 1;
     end else if (!cpl_valid && !cpl_hold && cpl_queue.size() > 0) begin
       int pick;
       pick = -1;
@@ -265,8 +271,28 @@ module flc_tb;
     cpl_due.push_back(cycle + random_range(cpl_delay_low, cpl_delay_high));
   endtask
 
-  // Cache model
+  // Cache model. A clean notice leaves the page dirty while a dirty event of
+  // the page is still offered, or was accepted in the 6 cycles before.
   int notice_ready_percent = 0;
+  int clean_kept_dirty = 0;
+  bit [25:0] recent_dirty_page[7];
+
+  always @(posedge core_clk) begin
+    for (int i = 6; i > 0; i--)
+      recent_dirty_page[i] = recent_dirty_page[i - 1];
+    recent_dirty_page[0] = dirty_valid && dirty_ready ? dirty_event[47:22] : '1;
+  end
+
+  function automatic bit cache_keeps_dirty(bit [25:0] page);
+    if (dirty_valid && dirty_event[47:22] == page)
+      return 1;
+    foreach (recent_dirty_page[i]) begin
+      if (recent_dirty_page[i] == page)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   bit notice_manual = 0;
   bit requeue_resend = 0;
   bit [63:0] notice_log[$];
@@ -278,6 +304,7 @@ module flc_tb;
 
   // Descriptor and notice logs
   typedef struct packed {
+    longint cycle;
     bit [15:0] key;
     bit [7:0] tag;
     int count;
@@ -346,9 +373,9 @@ module flc_tb;
       judge_unknown("mbist_done", mbist_done);
       judge_unknown("mbist_fail", mbist_fail);
 
-      // Nothing moves while the core is in reset. A registered output can
-      // only fall after the first edge, so the check starts at the second.
-      if (!core_rst_n && reset_edges >= 2) begin
+      // Nothing moves from the fourth edge of a core reset on. Outputs are
+      // sampled before the edge updates them, so edge 4 shows at sample 5.
+      if (!core_rst_n && reset_edges >= 5) begin
         if (dirty_ready || inval_ready || cpl_ready || notice_valid || desc_valid || mbist_done || mbist_fail) begin
           if (!reset_late)
             fail($sformatf("core in reset for %0d cycles: ready %b%b%b valid %b%b mbist %b%b", reset_edges,
@@ -364,9 +391,8 @@ module flc_tb;
         reset_late_reported = 0;
       end
 
-      // Nothing is ready while BIST runs. The static mbist_en may pass a
-      // two-flop synchronizer, so this check starts at the fourth edge.
-      if (mbist_en && bist_edges >= 4 && core_rst_n) begin
+      // Nothing is ready from the fourth edge after mbist_en rises
+      if (mbist_en && bist_edges >= 5 && core_rst_n) begin
         if (dirty_ready || inval_ready || cpl_ready) begin
           if (!bist_late)
             fail($sformatf("a functional port is ready %0d cycles into BIST", bist_edges));
@@ -425,6 +451,7 @@ module flc_tb;
             message = model.descriptor(beats, header_cycle, header_flow);
             if (message != "")
               fail(message);
+            item.cycle = header_cycle;
             item.key = beats[0][15:0];
             item.tag = beats[0][23:16];
             item.count = beats[0][28:24];
@@ -435,7 +462,8 @@ module flc_tb;
               $display("%0d: descriptor key %04h tag %02h count %0d reason %0d records %0h", cycle, item.key, item.tag,
                        item.count, item.reason, item.records);
             last_tag = item.tag;
-            queue_completion(item.tag);
+            if (cpl_auto)
+              queue_completion(item.tag);
             beat_index = 0;
           end else begin
             beat_index++;
@@ -473,6 +501,8 @@ module flc_tb;
           fail(message);
         notice_log.push_back(notice_data);
         last_notice_cycle = cycle;
+        if (notice_data[49:48] == ACTION_CLEAN && cache_keeps_dirty(notice_data[47:22]))
+          clean_kept_dirty++;
         if (requeue_resend && notice_data[49:48] == ACTION_REQUEUE)
           dirty_queue.push_back(make_event(notice_data[47:32], notice_data[31:22]));
       end
@@ -520,31 +550,55 @@ module flc_tb;
       fail("an APB output changed between clock edges");
   end
 
-  // APB master
+  // APB master. In capture mode the APB flops run on core_clk, and so does
+  // the master.
   int apb_cycles_last = 0;
+  bit apb_on_core = 0;
+  real apb_hold = 1.0;
+  realtime apb_reset_fall = -1.0;
+  realtime apb_reset_rise = -1.0;
+  bit apb_last_cut = 0;
+  bit apb_last_setup_in_reset = 0;
+
+  always @(negedge apb_rst_n)
+    apb_reset_fall = $realtime;
+
+  always @(posedge apb_rst_n)
+    apb_reset_rise = $realtime;
+
+  task automatic apb_edge();
+    if (apb_on_core)
+      @(posedge core_clk);
+    else
+      @(posedge apb_clk);
+  endtask
 
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit slverr, output bit completed);
     int waits;
-    @(posedge apb_clk);
-    #1;
+    realtime setup_time;
+    realtime access_time;
+    apb_edge();
+    #(apb_hold);
+    setup_time = $realtime;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = wdata;
-    @(posedge apb_clk);
-    #1;
+    apb_edge();
+    #(apb_hold);
+    access_time = $realtime;
     apb_penable = 1;
     waits = 0;
     completed = 0;
     rdata = 0;
     slverr = 0;
+
+    // The access is held through an APB reset and ends after it
     forever begin
-      @(posedge apb_clk);
-      if (!apb_rst_n)
-        break;
-      if (apb_pready === 1 && apb_rst_n) begin
+      apb_edge();
+      if (apb_pready === 1) begin
         if (waits == 0)
           fail($sformatf("APB access to %03h ended without a wait state", address));
         rdata = apb_prdata;
@@ -559,7 +613,15 @@ module flc_tb;
       end
     end
     apb_cycles_last = waits + 2;
-    #1;
+
+    // An access phase that the reset cut must end with an error after it
+    apb_last_cut = completed && access_time < apb_reset_fall && apb_reset_rise > apb_reset_fall
+                   && $realtime > apb_reset_rise;
+    apb_last_setup_in_reset = apb_reset_fall >= 0 && setup_time > apb_reset_fall
+                              && (apb_reset_rise < apb_reset_fall || setup_time < apb_reset_rise);
+    if (apb_last_cut && !slverr)
+      fail($sformatf("APB access to %03h cut by the APB reset ended without PSLVERR", address));
+    #(apb_hold);
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
@@ -589,16 +651,26 @@ module flc_tb;
       fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
   endtask
 
-  // APB outputs during its own reset
+  // APB outputs during its own reset: pready is low from its third edge
+  // (seen at the fourth sample) until 2 cycles after it ends
   int apb_reset_edges = 0;
+  int apb_release_edges = 0;
 
   always @(posedge apb_clk) begin
-    if (!apb_rst_n)
+    if (!apb_rst_n) begin
       apb_reset_edges++;
-    else
+      apb_release_edges = 0;
+    end else begin
+      if (apb_reset_edges > 0)
+        apb_release_edges = 1;
+      else if (apb_release_edges > 0)
+        apb_release_edges++;
       apb_reset_edges = 0;
-    if (reset_seen && apb_reset_edges >= 2 && apb_pready === 1 && apb_psel)
+    end
+    if (reset_seen && apb_reset_edges >= 4 && apb_pready === 1 && apb_psel)
       fail("apb_pready is high during the APB reset");
+    if (reset_seen && apb_release_edges >= 1 && apb_release_edges <= 2 && apb_pready === 1 && apb_psel)
+      fail($sformatf("apb_pready is high %0d cycles after the APB reset", apb_release_edges));
   end
 
   // Configuration through the model
@@ -703,6 +775,10 @@ module flc_tb;
     core_rst_n = 0;
     #(length);
     core_rst_n = 1;
+
+    // Core registers may answer with an error for 4 APB cycles more
+    if (apb_running && !apb_on_core)
+      repeat (5) @(posedge apb_clk);
   endtask
 
   task automatic apb_reset(int cycles = APB_RESET_CYCLES);
@@ -921,8 +997,41 @@ module flc_tb;
     shift_running = 0;
     #20;
     scan_en = 0;
-    test_mode = 0;
     scan_in = 0;
+    #5;
+
+    // Capture mode: the APB side runs on core_clk, so the master does too
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    apb_on_core = 1;
+    apb_hold = 0.1;
+    core_running = 1;
+    wait_cycles(4);
+    reset_seen = 1;
+    wait_cycles(CORE_RESET_CYCLES + 4);
+    #(0.37 * core_period);
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    wait_cycles(16);
+    apb_expect(ADDR_ID, ID_VALUE, "capture");
+    apb_write(ADDR_SCRATCH, 32'h600DCAFE);
+    apb_expect(ADDR_SCRATCH, 32'h600DCAFE, "capture");
+    apb_expect(ADDR_CTRL, 32'h2, "capture");
+    set_age_period(32'h0123);
+    apb_expect(ADDR_AGE_PERIOD, 32'h0123, "capture");
+    fill_stripe(16'h0345, 20);
+    void'(send_dirty(16'h0346, 5));
+    drain();
+    flush_and_wait();
+    drain();
+    if (find_descriptor(16'h0345, REASON_FULL) < 0 || find_descriptor(16'h0346, REASON_FLUSH) < 0)
+      fail("no descriptors in capture mode");
+    check_counters("capture");
+    core_running = 0;
+    #20;
+    test_mode = 0;
+    apb_on_core = 0;
+    apb_hold = 1.0;
     #5;
 
     // Functional again after both resets
@@ -1105,16 +1214,13 @@ module flc_tb;
       fail("full in-flight table: events were taken while no entry was free");
 
     // One completion frees an entry, the waiting stripe leaves, then the rest
+    marker = notice_log.size();
     cpl_queue = cpl_queue[0:0];
     cpl_due = cpl_due[0:0];
     cpl_hold = 0;
     wait_descriptors(first + entries + 1);
-    cpl_hold = 1;
-    wait_events_taken();
-    cpl_hold = 0;
     for (int i = 1; i < entries; i++)
       queue_completion(descriptor_log[first + i].tag);
-    marker = notice_log.size();
     drain();
     if (notice_action(marker, 16'h0400 + entries, 3) != ACTION_DIRTY)
       fail("page dirtied while its stripe waited for an entry does not stay dirty");
@@ -1256,34 +1362,48 @@ module flc_tb;
         apb_access(0, ADDR_SCRATCH, 0, rdata, slverr, completed);
         if (!completed || slverr || rdata != 32'h5A5A0001)
           fail("SCRATCH is not readable during a core reset");
+        apb_access(0, ADDR_ID, 0, rdata, slverr, completed);
+        if (!completed || slverr || rdata != ID_VALUE)
+          fail($sformatf("ID read during core reset: completed %0d error %0d data %08h", completed, slverr, rdata));
+        apb_access(1, ADDR_SCRATCH, 32'h5A5A0002, rdata, slverr, completed);
+        if (!completed || slverr)
+          fail("SCRATCH is not writable during a core reset");
+        apb_access(0, ADDR_SCRATCH, 0, rdata, slverr, completed);
+        if (rdata != 32'h5A5A0002)
+          fail($sformatf("SCRATCH written during a core reset reads %08h", rdata));
       end
     join
     wait_cycles(10);
     apb_expect(ADDR_AGE_PERIOD, 32'h400, "write during core reset");
-    apb_expect(ADDR_SCRATCH, 32'h5A5A0001, "SCRATCH across core reset");
+    apb_expect(ADDR_SCRATCH, 32'h5A5A0002, "SCRATCH across core reset");
 
-    // APB access during an APB reset: pready stays low until it ends
+    // An access set up during an APB reset is answered normally after it
     fork
       apb_reset(12);
       begin
         #30;
-        @(posedge apb_clk);
-        #1;
-        apb_psel = 1;
-        apb_paddr = ADDR_ID;
-        apb_pwrite = 0;
-        @(posedge apb_clk);
-        #1;
-        apb_penable = 1;
-        while (!apb_rst_n)
-          @(posedge apb_clk);
-        @(posedge apb_clk);
-        #1;
-        apb_psel = 0;
-        apb_penable = 0;
+        apb_access(0, ADDR_ID, 0, rdata, slverr, completed);
+        if (!apb_last_setup_in_reset || apb_last_cut)
+          fail("APB access was not set up inside the APB reset");
+        if (!completed || slverr || rdata != ID_VALUE)
+          fail($sformatf("ID read set up during an APB reset: completed %0d error %0d data %08h", completed, slverr, rdata));
       end
     join
     apb_expect(ADDR_SCRATCH, 0, "SCRATCH after APB reset");
+
+    // A core register read whose access phase the APB reset cuts
+    fork
+      begin
+        apb_access(0, ADDR_EVENTS, 0, rdata, slverr, completed);
+        if (!completed || !apb_last_cut || !slverr)
+          fail($sformatf("EVENTS read cut by an APB reset: completed %0d cut %0d error %0d", completed, apb_last_cut, slverr));
+      end
+      begin
+        repeat (2) @(posedge apb_clk);
+        apb_reset();
+      end
+    join
+    apb_expect(ADDR_ID, ID_VALUE, "after a cut access");
 
     drain();
     check_counters("cases");
@@ -1333,6 +1453,7 @@ module flc_tb;
     apb_expect(ADDR_AGE_PERIOD, 32'h0000FFFF, "AGE_PERIOD width");
     set_age_period(32'h1234);
     apb_expect(ADDR_AGE_PERIOD, 32'h1234, "AGE_PERIOD");
+    apb_expect(ADDR_CTRL, 32'h2, "CTRL after an AGE_PERIOD write");
     set_ctrl(0, 0);
     apb_expect(ADDR_CTRL, 32'h0, "CTRL");
     apb_write(ADDR_CTRL, 32'hFFFFFFFE);
@@ -1569,6 +1690,8 @@ module flc_tb;
             apb_reset();
           end
         join
+        if (!completed)
+          fail("NOTICES read cut by an APB reset never ended");
       end
     join
     apb_expect(ADDR_SCRATCH, 0, "SCRATCH after APB reset");
@@ -1713,6 +1836,8 @@ module flc_tb;
         end
       join
       wait_cycles(8);
+      if (!completed)
+        fail($sformatf("write cut by an APB reset at cycle %0d never ended", offset));
       apb_read(ADDR_AGE_PERIOD, value);
       if (value != 32'h0400 && value != 32'h0600 + offset)
         fail($sformatf("APB reset at cycle %0d of a write: AGE_PERIOD %08h", offset, value));
@@ -1735,6 +1860,8 @@ module flc_tb;
         end
       join
       wait_cycles(8);
+      if (!completed)
+        fail($sformatf("read cut by both resets at cycle %0d never ended", offset));
       apb_expect(ADDR_EVENTS, model.events, "after both resets in a read");
       apb_expect(ADDR_CTRL, 32'h2, "after both resets in a read");
     end
@@ -1754,11 +1881,14 @@ module flc_tb;
     start();
     set_ctrl(0, 0);
 
-    // Open buckets that BIST must wipe
+    // BIST starts with the streams stopped, a flush ended and nothing in flight
     for (int i = 0; i < 12; i++)
       void'(send_dirty(16'h0B00 + i, i));
     fill_stripe(16'h0B40, 0);
     drain();
+    flush_and_wait();
+    drain();
+    apb_expect(ADDR_STATUS, 32'h0, "before BIST");
 
     @(negedge core_clk);
     mbist_en = 1;
@@ -1835,14 +1965,279 @@ module flc_tb;
     check_counters("random");
   endtask
 
-  // Protocol model counterexamples, one branch of the case each
+  // Protocol model counterexamples
+
+  // A repeated completion after 1 to 4 reuses of its entry. The first three
+  // find another generation in flight and are dropped. After four the tag is
+  // in flight again and is taken, because the generation has two bits.
+  task automatic replay_generation_wrap();
+    bit [7:0] first_tag;
+    int reuses;
+    int index;
+    int base;
+    longint dropped;
+    $display("replay: generation wrap");
+    set_profile(0, 100, 100, 8, 24, 0, 0);
+    index = descriptor_log.size();
+    fill_stripe(16'h1A00, 0);
+    wait_descriptors(index + 1);
+    first_tag = descriptor_log[index].tag;
+    drain();
+    reuses = 0;
+    base = 16;
+    for (int stripe_count = 0; stripe_count < 260 && reuses < 4; stripe_count++) begin
+      index = descriptor_log.size();
+      fill_stripe(16'h1A00, base);
+      base = (base + 16) % 1024;
+      wait_descriptors(index + 1);
+      if (descriptor_log[index].tag[5:0] != first_tag[5:0])
+        continue;
+      reuses++;
+
+      // The repeat arrives while the reusing stripe is in flight
+      dropped = model.cpl_dropped;
+      cpl_direct.push_back({23'h0, 1'b0, first_tag});
+      drain();
+      apb_expect(ADDR_CPL_DROPPED, model.cpl_dropped, "repeated completion");
+      if (reuses < 4 && model.cpl_dropped != dropped + 1)
+        fail($sformatf("completion %02h repeated after %0d reuses of its entry was taken", first_tag, reuses));
+      $display("replay: completion %02h repeated after %0d reuses, CPL_DROPPED rose by %0d", first_tag, reuses,
+               model.cpl_dropped - dropped);
+    end
+    if (reuses < 4)
+      fail($sformatf("entry of tag %02h was reused %0d times in 260 stripes", first_tag, reuses));
+  endtask
+
+  // A dirty event for a page of a stripe in flight waits at the port while
+  // that stripe completes. Its notice says clean, the cache keeps the page
+  // dirty, and the page is sent again once the event is taken.
+  task automatic replay_waiting_event();
+    int first;
+    int marker;
+    int index;
+    int stalled;
+    int kept;
+    int page;
+    bit [63:0] data;
+    $display("replay: event waiting at the port");
+    set_profile(0, 100, 100, 8, 24, 0, 0);
+    cpl_hold = 1;
+    first = descriptor_log.size();
+    for (int entry = 0; entry < ENTRIES; entry++)
+      fill_stripe(16'h1B00 + entry, 200);
+    wait_descriptors(first + ENTRIES, 20000);
+    fill_stripe(16'h1C00, 0);
+    while (dirty_queue.size() > 0 || dirty_valid)
+      @(negedge core_clk);
+
+    // Invalidates of absent pages fill the intake until it stops
+    stalled = 0;
+    for (int i = 0; i < 64; i++)
+      send_inval(16'h1D00, i);
+    for (int waited = 0; stalled < 40 && waited < 2000; waited++) begin
+      @(negedge core_clk);
+      stalled = inval_valid && !inval_ready ? stalled + 1 : 0;
+    end
+    // The dirty stream may take a few more, which re-dirty other pages
+    page = 204;
+    do begin
+      page++;
+      data = send_dirty(16'h1B00, page);
+      wait_cycles(40);
+    end while (page < 215 && !(dirty_valid && dirty_event == data));
+    $display("replay: dirty events for pages 205 to %0d offered, the last one waits", page);
+    if (!dirty_valid || dirty_event != data || dirty_ready)
+      fail("the dirty event is not waiting at the port");
+
+    // Only the stripe of the waiting page completes
+    kept = clean_kept_dirty;
+    marker = notice_log.size();
+    cpl_queue = cpl_queue[0:0];
+    cpl_due = cpl_due[0:0];
+    cpl_hold = 0;
+    wait_notices(marker, 16);
+    if (notice_action(marker, 16'h1B00, page) != ACTION_CLEAN)
+      fail("page whose dirty event waits at the port: notice is not clean");
+    if (clean_kept_dirty != kept + 1)
+      fail("the clean notice did not meet the waiting dirty event");
+    for (int i = 1; i < ENTRIES; i++)
+      queue_completion(descriptor_log[first + i].tag);
+    drain();
+
+    // The new frame leaves with the flush
+    first = descriptor_log.size();
+    flush_and_wait();
+    index = find_descriptor(16'h1B00, REASON_FLUSH, first);
+    if (index < 0 || descriptor_log[index].count != page - 204
+        || record_of(descriptor_log[index], page - 205) != data[31:0])
+      fail("the waiting dirty event was not sent again with its frame");
+    drain();
+  endtask
+
+  // Events to every page of a bucket, one per cycle, across the cycle in
+  // which it leaves aged. Notices are held until each event is 8 cycles old,
+  // so each must show on its record. The bucket is opened right after a
+  // marker leaves aged, which fixes its issue cycle to one learnt first.
+  task automatic snapshot_race(bit inval, longint lead, output longint header);
+    int index;
+    int marker;
+    int changed;
+    longint target;
+    bit [63:0] data[15];
+    index = descriptor_log.size();
+    void'(send_dirty(16'h1E01, 1));
+    wait_descriptors(index + 1, 3000);
+    target = descriptor_log[index].cycle + lead;
+    for (int page = 0; page < 15; page++)
+      data[page] = send_dirty(16'h1E02, page);
+    wait_events_taken();
+    marker = notice_log.size();
+    notice_manual = 1;
+    notice_ready = 0;
+    if (lead > 0) begin
+      while (cycle < target - 18)
+        @(negedge core_clk);
+      for (int page = 0; page < 15; page++) begin
+        if (inval)
+          send_inval(16'h1E02, page);
+        else
+          void'(send_dirty(16'h1E02, page));
+      end
+    end
+    wait_descriptors(index + 2, 3000);
+    header = descriptor_log[index + 1].cycle;
+    wait_events_taken();
+    wait_cycles(8);
+    notice_manual = 0;
+    wait_notices(marker, descriptor_log[index + 1].count);
+    if (lead > 0) begin
+      // The window must straddle the snapshot: some events are in the stripe
+      changed = 15 - descriptor_log[index + 1].count;
+      for (int page = 0; page < descriptor_log[index + 1].count; page++) begin
+        if (record_of(descriptor_log[index + 1], page) != data[record_of(descriptor_log[index + 1], page)[31:22]][31:0])
+          changed++;
+      end
+      $display("replay: %0d of 15 %s events before the snapshot, header %0d cycles after the planned one", changed,
+               inval ? "invalidate" : "dirty", header - target);
+      if (changed == 0 || changed == 15)
+        fail("the event window missed the snapshot of the aged bucket");
+    end
+    flush_and_wait();
+    drain();
+  endtask
+
+  task automatic replay_snapshot_race();
+    longint learnt;
+    longint header;
+    $display("replay: events with an aged snapshot");
+    set_profile(0, 100, 100, 1, 2, 0, 0);
+    set_age_period(4);
+    set_ctrl(1, 0);
+    snapshot_race(0, 0, learnt);
+    learnt -= descriptor_log[descriptor_log.size() - 2].cycle;
+    snapshot_race(0, learnt, header);
+    snapshot_race(1, learnt, header);
+    set_ctrl(0, 0);
+    set_age_period('h400);
+    drain();
+  endtask
+
+  // A page dirtied or invalidated from the cycle its completion is offered
+  // to 11 cycles later, with notice_ready low until the event is 7 cycles
+  // old, so that the event meets the notice at each step of its way out
+  task automatic replay_waiting_notice();
+    int first;
+    int marker;
+    longint accepted;
+    $display("replay: event while the notice waits");
+    set_profile(0, 100, 100, 8, 24, 0, 0);
+    for (int round = 0; round < 24; round++) begin
+      first = descriptor_log.size();
+      void'(send_dirty(16'h1F00, 1));
+      void'(send_dirty(16'h1F00, 2));
+      wait_events_taken();
+      cpl_auto = 0;
+      flush_and_wait();
+      cpl_auto = 1;
+      marker = notice_log.size();
+      notice_manual = 1;
+      notice_ready = 0;
+      @(negedge core_clk);
+      cpl_direct.push_back({23'h0, 1'b0, descriptor_log[first].tag});
+      wait_cycles(round / 2);
+      event_now(round % 2, 16'h1F00, 1, accepted);
+      while (cycle < accepted + 6)
+        @(negedge core_clk);
+      notice_manual = 0;
+      wait_notices(marker, 2);
+      if (notice_action(marker, 16'h1F00, 1) != (round % 2 == 0 ? ACTION_DIRTY : ACTION_DROPPED))
+        fail($sformatf("event %0d cycles after the completion not reflected 7 cycles later: action %0d", round / 2,
+                       notice_action(marker, 16'h1F00, 1)));
+      if (notice_action(marker, 16'h1F00, 2) != ACTION_CLEAN)
+        fail("untouched page of the waiting notice is not clean");
+      flush_and_wait();
+      drain();
+    end
+  endtask
+
+  // Every record of every entry is dirtied or invalidated while in flight.
+  // Two page patterns give each record's low and high page bits both values.
+  task automatic replay_every_entry();
+    int first;
+    int marker;
+    int page;
+    $display("replay: every record of every entry");
+    set_profile(0, 100, 100, 8, 24, 0, 0);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      cpl_hold = 1;
+      first = descriptor_log.size();
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        for (int record = 0; record < 16; record++)
+          void'(send_dirty(16'h2000 + entry, pattern * 993 + 2 * record));
+      end
+      wait_descriptors(first + ENTRIES, 20000);
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        for (int record = 0; record < 16; record++) begin
+          page = pattern * 993 + 2 * record;
+          if ((record + pattern) % 2 == 0)
+            void'(send_dirty(16'h2000 + entry, page));
+          else
+            send_inval(16'h2000 + entry, page);
+        end
+      end
+      wait_events_taken();
+      wait_cycles(20);
+      marker = notice_log.size();
+      cpl_hold = 0;
+      wait_notices(marker, 16 * ENTRIES, 20000);
+      for (int i = marker; i < notice_log.size(); i++) begin
+        page = notice_log[i][31:22];
+        if (notice_log[i][49:48] != ((page / 2 + pattern) % 2 == 0 ? ACTION_DIRTY : ACTION_DROPPED)) begin
+          fail($sformatf("tag %02h page %0d: action %0d after every record was touched", notice_log[i][58:51], page,
+                         notice_log[i][49:48]));
+          break;
+        end
+      end
+      flush_and_wait();
+      drain();
+    end
+  endtask
+
   task automatic test_replay(string scenario);
     start();
-    case (scenario)
-      default: fail($sformatf("no replay scenario named '%s'", scenario));
-    endcase
+    set_ctrl(0, 0);
+    if (scenario == "" || scenario == "generation_wrap")
+      replay_generation_wrap();
+    if (scenario == "" || scenario == "waiting_event")
+      replay_waiting_event();
+    if (scenario == "" || scenario == "snapshot_race")
+      replay_snapshot_race();
+    if (scenario == "" || scenario == "waiting_notice")
+      replay_waiting_notice();
+    if (scenario == "" || scenario == "every_entry")
+      replay_every_entry();
     drain();
-    check_counters({"replay ", scenario});
+    check_counters("replay");
   endtask
 
   // Watchdog

@@ -32,7 +32,8 @@ if {[llength $core_size]} {
     lassign $core_size core_width core_height
 } else {
     set core_area [expr {($cell_area * (1 + $tap_share + $placement_share) + $macro_area) / $target_utilization}]
-    set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+    # A multiple of the macro step, so that the bucket row, which stands on that step, ends at the north edge
+    set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $macro_y_step) * $macro_y_step}]
     set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
 }
 set die_width [expr {$core_width + 2 * $core_margin}]

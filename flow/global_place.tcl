@@ -7,13 +7,15 @@ source $flow_dir/macro_plan.tcl
 set_thread_count $place_threads
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+# Routability-driven, because the first full pass overflowed one M2 edge in the cell cluster at the
+# north-west corner of the second in-flight SRAM, where its read data and the slices' write data meet.
+global_placement -timing_driven -routability_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
 # Scan grouping hook
 # Grouping reads the flops' places, so the cells are placed again around the new multiplexers and chains.
 if {[file exists $flow_dir/scan_group.tcl]} {
     source $flow_dir/scan_group.tcl
-    global_placement -incremental -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+    global_placement -incremental -timing_driven -routability_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 }
 
 # Checks

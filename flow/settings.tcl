@@ -53,7 +53,10 @@ set pair_gap 2.16
 # Macro rows start on a multiple of 2.16 um from the core, where the 0.27 um rows meet the 48 nm M4
 # track grid; an SRAM 12 nm off that grid left every pin of its dense edge off track.
 set macro_y_step 2.16
-set inflight_gap 10.8
+# The gap between the bucket row and the in-flight SRAMs carries the row's horizontal traffic and the
+# slices' write data down to the in-flight pins. At 10.8 um one M2 edge above the second in-flight SRAM
+# stayed over capacity after repair, so the gap is 15.12 um.
+set inflight_gap 15.12
 set directory_gap 10.8
 set macro_halo 1.08
 set tap_distance 25

@@ -132,7 +132,7 @@ dict for {sram root_net} $sram_roots {
     $buffer setPlacementStatus PLACED
     $tap setPlacementStatus PLACED
     $tap setLocation $pin_x $pin_y
-    set link_net [odb::dbNet_create $block ${sram}_clock_feed]
+    set link_net [odb::dbNet_create $block ${sram}_clock_link]
     set tap_net [odb::dbNet_create $block ${sram}_clock]
     $link_net setSigType CLOCK
     $tap_net setSigType CLOCK
@@ -247,7 +247,7 @@ proc add_shift_delays {} {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             set feed [[$block findInst $mux] findITerm B1]
-            set delayed_net [odb::dbNet_create $block shift_delay_group${group}_$shift_delay_count]
+            set delayed_net [odb::dbNet_create $block shift_delay_group${group}_${shift_delay_count}_out]
             $delayed_net setSigType CLOCK
             [$buffer findITerm A] connect [$feed getNet]
             [$buffer findITerm Y] connect $delayed_net

@@ -159,6 +159,8 @@ module flc_tb;
   int event_gap_percent = 0;
   bit dirty_fired = 0;
   bit inval_fired = 0;
+  int dirty_gaps[$];
+  int dirty_idle = 0;
   bit [21:0] next_frame = 22'h1000;
   longint last_dirty_cycle = 0;
   longint last_inval_cycle = 0;
@@ -179,10 +181,15 @@ module flc_tb;
       inval_valid = 1;
       dirty_valid = 1;
     end
-    if (!dirty_valid && dirty_queue.size() > 0 && !chance(event_gap_percent)) begin
+    // A directed gap holds the next dirty event for that many idle cycles
+    if (!dirty_valid && dirty_queue.size() > 0 && (dirty_gaps.size() == 0 || dirty_idle >= dirty_gaps[0])
+        && !chance(event_gap_percent)) begin
       dirty_event = dirty_queue.pop_front();
       dirty_valid = 1;
+      if (dirty_gaps.size() > 0)
+        void'(dirty_gaps.pop_front());
     end
+    dirty_idle = dirty_valid ? 0 : dirty_idle + 1;
     if (!inval_valid && inval_queue.size() > 0 && !chance(event_gap_percent)) begin
       inval_event = inval_queue.pop_front();
       inval_valid = 1;
@@ -1058,6 +1065,134 @@ module flc_tb;
     check_counters("after shift");
   endtask
 
+  // Row read before a delayed write-back. Four keys of one set hold every
+  // way, and each ordered pair (X, Y) sends X1, X2, Y and X3 as distinct
+  // pages, so that some pair shares an SRAM group whatever the way mapping.
+  localparam int ROW_KEYS = 4;
+
+  function automatic bit [15:0] row_key(int index);
+    return {4'hB, 5'(index), 7'h5C};
+  endfunction
+
+  // Distinct pages of a key within a round, in scrambled page order
+  function automatic bit [9:0] row_page(int round, int key_index, int count);
+    return 10'(round * 32 + (count * 7 + 3 * key_index) % 32);
+  endfunction
+
+  task automatic row_read_cases();
+    int gap_patterns[5][3] = '{'{0, 0, 0}, '{1, 1, 1}, '{2, 2, 2}, '{0, 0, 1}, '{0, 0, 2}};
+    int round;
+    round = 0;
+    foreach (gap_patterns[pattern]) begin
+      for (int ending = 0; ending < 2; ending++) begin
+        bit [9:0] sent[ROW_KEYS][$];
+        bit [31:0] frames[ROW_KEYS][$];
+        int first;
+        int marker;
+        int issued[ROW_KEYS];
+        int seen;
+        int action;
+
+        first = descriptor_log.size();
+        marker = notice_log.size();
+
+        // One record in every way first, so that the pattern reads rows
+        for (int k = 0; k < ROW_KEYS; k++) begin
+          bit [63:0] data;
+          data = send_dirty(row_key(k), row_page(round, k, sent[k].size()));
+          sent[k].push_back(data[31:22]);
+          frames[k].push_back(data[31:0]);
+        end
+        wait_events_taken();
+        wait_cycles(20);
+
+        // X1 and X2 to X, then Y, then X3, with the pattern's gaps
+        for (int x = 0; x < ROW_KEYS; x++) begin
+          for (int y = 0; y < ROW_KEYS; y++) begin
+            int order[4];
+            if (x == y)
+              continue;
+            order = '{x, x, y, x};
+            foreach (order[step]) begin
+              bit [63:0] data;
+              data = send_dirty(row_key(order[step]), row_page(round, order[step], sent[order[step]].size()));
+              sent[order[step]].push_back(data[31:22]);
+              frames[order[step]].push_back(data[31:0]);
+              dirty_gaps.push_back(step == 0 ? 0 : gap_patterns[pattern][step - 1]);
+            end
+            wait_events_taken();
+            wait_cycles(6);
+          end
+        end
+
+        // Then every bucket fills to 16, or a flush takes it
+        wait_cycles(LATE_CYCLES + 20);
+        if (ending == 0) begin
+          for (int k = 0; k < ROW_KEYS; k++) begin
+            while (sent[k].size() < 16) begin
+              bit [63:0] data;
+              data = send_dirty(row_key(k), row_page(round, k, sent[k].size()));
+              sent[k].push_back(data[31:22]);
+              frames[k].push_back(data[31:0]);
+            end
+          end
+          wait_events_taken();
+          wait_descriptors(first + ROW_KEYS);
+        end else begin
+          flush_and_wait();
+        end
+        drain();
+
+        // Every page once, with its frame, in its key's single descriptor
+        issued = '{default: 0};
+        for (int i = first; i < descriptor_log.size(); i++) begin
+          for (int k = 0; k < ROW_KEYS; k++) begin
+            if (descriptor_log[i].key == row_key(k)) begin
+              issued[k]++;
+              if (descriptor_log[i].reason != (ending == 0 ? REASON_FULL : REASON_FLUSH))
+                fail($sformatf("row read round %0d: key %04h issued with reason %0d", round, row_key(k),
+                               descriptor_log[i].reason));
+            end
+          end
+        end
+        for (int k = 0; k < ROW_KEYS; k++) begin
+          if (issued[k] != 1)
+            fail($sformatf("row read round %0d: key %04h gave %0d descriptors, expected 1", round, row_key(k), issued[k]));
+          foreach (frames[k][n]) begin
+            seen = 0;
+            for (int i = first; i < descriptor_log.size(); i++) begin
+              if (descriptor_log[i].key != row_key(k))
+                continue;
+              for (int r = 0; r < descriptor_log[i].count; r++) begin
+                if (record_of(descriptor_log[i], r)[31:22] == sent[k][n]) begin
+                  seen++;
+                  if (record_of(descriptor_log[i], r) != frames[k][n])
+                    fail($sformatf("row read round %0d: key %04h page %0d has frame %06h, sent %06h", round,
+                                   row_key(k), sent[k][n], record_of(descriptor_log[i], r)[21:0], frames[k][n][21:0]));
+                end
+              end
+            end
+            if (seen != 1)
+              fail($sformatf("row read round %0d (gaps %0d %0d %0d): key %04h page %0d is in %0d descriptor records",
+                             round, gap_patterns[pattern][0], gap_patterns[pattern][1], gap_patterns[pattern][2],
+                             row_key(k), sent[k][n], seen));
+            seen = 0;
+            for (int i = marker; i < notice_log.size(); i++) begin
+              if (notice_log[i][47:32] == row_key(k) && notice_log[i][31:22] == sent[k][n])
+                seen++;
+            end
+            action = notice_action(marker, row_key(k), sent[k][n]);
+            if (seen != 1 || action != ACTION_CLEAN)
+              fail($sformatf("row read round %0d: key %04h page %0d has %0d notices, action %0d, expected one clean",
+                             round, row_key(k), sent[k][n], seen, action));
+          end
+        end
+        round++;
+      end
+    end
+    $display("cases: row read before write-back, %0d rounds", round);
+  endtask
+
   // Requests that meet
   task automatic test_cases();
     int first;
@@ -1346,6 +1481,8 @@ module flc_tb;
     drain();
     flush_and_wait();
     drain();
+
+    row_read_cases();
 
     // APB during a core reset: error, read 0, write lost
     apb_write(ADDR_SCRATCH, 32'h5A5A0001);

@@ -548,8 +548,16 @@ module flc_directory
     new5.valid = insert_count != '0;
     new5.count = insert_count[3:0];
     new5.stamp = (count5 == '0) ? epoch : old5.stamp;
+    // We write the way through constant selects. A variable part-select on the
+    // left becomes a select with a negative start in a netlist written from
+    // this RTL, and the bench simulator reads that start as zero, which loses
+    // the new field for ways 1 to 3.
     row5 = base5;
-    row5[s5.way*WAY_BITS +: WAY_BITS] = new5;
+    for (int w = 0; w < WAYS; w++) begin
+      if (s5.way == WAY_W'(w)) begin
+        row5[w*WAY_BITS +: WAY_BITS] = new5;
+      end
+    end
   end
 
   // Stage 6: write-back in the next even slot

@@ -140,7 +140,7 @@ $(FLC_BUILD)/10_final_%.lib: $(FLC_BUILD)/10_final.odb
 	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_VIEW_CORNER=$* $(LAYPNR) -exit flow/finish.tcl > $(FLC_BUILD)/10_final_$*.log 2>&1 \
 	    || { tail -30 $(FLC_BUILD)/10_final_$*.log; exit 1; }
 
-# GDS with the kit's cell layouts; the SRAMs have none and keep their LEF pins
+# GDS with the kit's cell layouts; the SRAMs have none and stay empty
 FLC_GDS_LEFS := $(FLC_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(FLC_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLC_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(FLC_PLATFORM)/lef/fakeram_256x128.lef $(FLC_PLATFORM)/lef/fakeram7_64x256.lef $(FLC_PLATFORM)/lef/fakeram7_128x64.lef

@@ -1193,6 +1193,125 @@ module flc_tb;
     $display("cases: row read before write-back, %0d rounds", round);
   endtask
 
+  // Flush while a full bucket holds the pipeline
+  task automatic flush_behind_stall_cases();
+    bit [15:0] blocker;
+    bit [15:0] held;
+    bit [15:0] behind[3];
+    bit [31:0] status;
+    int polls;
+    int run_length;
+    int trailing;
+    int padding;
+    int first;
+
+    blocker = 16'h0A11;
+    held = 16'h0B12;
+    behind = '{{4'hC, 5'h03, 7'h2B}, {4'hC, 5'h03, 7'h2C}, {4'hC, 5'h03, 7'h2D}};
+    for (int variant = 0; variant < 16; variant++) begin
+      run_length = 1 + variant % 2;
+      trailing = (variant / 2) % 2 == 0 ? 1 : 3;
+      padding = variant / 4;
+      first = descriptor_log.size();
+
+      // Invalidates of pages that are not queued change no bucket, and only
+      // shift the alignment of the events below
+      for (int i = 0; i < padding; i++)
+        send_inval(16'h0F99, 10'(i));
+      wait_events_taken();
+
+      // The blocker fills the snapshot register, which the held descriptor
+      // stream keeps busy, so the 16th record of the held key stops the
+      // pipeline at the insert stage
+      desc_ready_percent = 0;
+      fill_stripe(blocker, 0);
+      for (int page = 0; page < 16 - run_length; page++)
+        void'(send_dirty(held, 10'(page)));
+      wait_events_taken();
+      wait_cycles(6);
+      for (int page = 16 - run_length; page < 16; page++)
+        void'(send_dirty(held, 10'(page)));
+      for (int i = 0; i < trailing; i++)
+        void'(send_dirty(behind[i], 10'(40 + variant)));
+      wait_events_taken(400);
+      wait_cycles(12);
+
+      set_ctrl(model.age_enable, 1);
+      desc_ready_percent = 100;
+      polls = 0;
+      do begin
+        apb_read(ADDR_STATUS, status);
+        polls++;
+      end while (status[8] && polls < 2000);
+      if (status[8])
+        fail("flush behind a stall: STATUS.flush_busy stays set");
+      while (desc_valid || beat_index != 0)
+        @(negedge core_clk);
+      wait_cycles(4);
+      if (model.flush_missed() != "")
+        fail($sformatf("flush behind a stall, run %0d, %0d behind, %0d padding: open buckets left:%s",
+                       run_length, trailing, padding, model.flush_missed()));
+      flush_active = 0;
+      for (int i = 0; i < trailing; i++) begin
+        if (find_descriptor(behind[i], REASON_FLUSH, first) < 0)
+          fail($sformatf("flush behind a stall, run %0d, %0d behind, %0d padding: key %04h not issued by the flush",
+                         run_length, trailing, padding, behind[i]));
+      end
+      drain();
+    end
+    $display("cases: flush behind a stalled pipeline, 16 variants");
+  endtask
+
+  // Every way of one set ageing together
+  localparam int AGE_TEST_PERIOD = 4;
+
+  task automatic ageing_full_set_cases();
+    bit [15:0] keys[4];
+    longint opened[4];
+    longint limit;
+    longint latest;
+    int first;
+    int index;
+
+    set_age_period(AGE_TEST_PERIOD);
+    set_ctrl(1, 0);
+    for (int round = 0; round < 3; round++) begin
+      first = descriptor_log.size();
+      foreach (keys[way]) begin
+        keys[way] = {4'hE, 5'(way + 4 * round), 7'h3C};
+        void'(send_dirty(keys[way], 10'(7 + way)));
+        wait_events_taken();
+        opened[way] = last_dirty_cycle;
+        wait_cycles(round * 3);
+      end
+      wait_descriptors(first + 4, 3 * AGE_TEST_PERIOD * 16 + 200);
+
+      // Each leaves within two periods of its first record, plus 8 cycles for
+      // each bucket ahead and the pipeline
+      latest = 0;
+      foreach (keys[way]) begin
+        index = find_descriptor(keys[way], -1, first);
+        if (index < 0) begin
+          fail($sformatf("full set ageing round %0d: key %04h was not issued", round, keys[way]));
+          continue;
+        end
+        if (descriptor_log[index].reason != REASON_AGED)
+          fail($sformatf("full set ageing round %0d: key %04h issued with reason %0d", round, keys[way],
+                         descriptor_log[index].reason));
+        limit = opened[way] + 2 * AGE_TEST_PERIOD * 16 + 8 * 4 + 24;
+        if (descriptor_log[index].cycle > limit)
+          fail($sformatf("full set ageing round %0d: key %04h issued %0d cycles after its first record, limit %0d",
+                         round, keys[way], descriptor_log[index].cycle - opened[way], limit - opened[way]));
+        if (descriptor_log[index].cycle - opened[way] > latest)
+          latest = descriptor_log[index].cycle - opened[way];
+      end
+      $display("cases: full set ageing round %0d, latest issue %0d cycles after its first record", round, latest);
+      drain();
+    end
+    set_ctrl(0, 0);
+    set_age_period('h400);
+  endtask
+
   // Requests that meet
   task automatic test_cases();
     int first;
@@ -1483,6 +1602,8 @@ module flc_tb;
     drain();
 
     row_read_cases();
+    flush_behind_stall_cases();
+    ageing_full_set_cases();
 
     // APB during a core reset: error, read 0, write lost
     apb_write(ADDR_SCRATCH, 32'h5A5A0001);

@@ -39,7 +39,7 @@ $(STAMP_DIR)/%.sha: FORCE
 ci: ci-function ci-flow
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-flow: equiv early floorplan-check chains
 
@@ -78,8 +78,9 @@ OWN_CHECKS = own-chains own-scan-shift own-xcheck-rtl own-xcheck-netlist own-bis
     own-stagger own-ir-shift own-floorplan
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
-$(OWN_CHECKS): $(FLC_BUILD)/10_final.odb
-	@mkdir -p $(OWN)
+$(OWN_CHECKS): $(FLC_BUILD)/10_final.odb | $(OWN)
+$(OWN):
+	mkdir -p $@
 
 own-chains:
 	SCAN_LEF="$(KIT_LEF)" SCAN_LIBERTY="$(KIT_LIBERTY_SS)" SCAN_DEF=$(FLC_BUILD)/10_final.def \
@@ -99,13 +100,14 @@ own-hold-buffers:
 own-slvt:
 	$(PYTHON) scripts/check_targets.py slvt --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) 2>&1 | tee $(OWN)/slvt.log
 own-stagger: $(FLC_BUILD)/10_final.stagger_SS.txt $(FLC_BUILD)/10_final.stagger_FF.txt
-	grep -h -E "PASS|FAIL" $^ | tee $(OWN)/stagger.log
+	grep -h -E "worst distance|PASS|FAIL" $(FLC_BUILD)/10_final.stagger_SS.txt $(FLC_BUILD)/10_final.stagger_FF.txt | tee $(OWN)/stagger.log
 	! grep -q FAIL $(OWN)/stagger.log
 own-ir-shift: $(POWER_LIB)/fakeram_256x128.lib
 	IR_DEF=$(FLC_BUILD)/10_final.def IR_SRAM_LIBS=$(POWER_LIB) IR_OUT=$(abspath $(OWN))/ir_shift \
 	    $(OPENROAD) -threads 4 -exit scripts/ir_shift.tcl 2>&1 | tee $(OWN)/ir_shift.log
+# Utilization and the floorplan targets are held on the placed design, before fill
 own-floorplan:
-	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_CHECK_DB=$(abspath $(FLC_BUILD))/10_final.odb \
+	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_CHECK_DB=$(abspath $(FLC_BUILD))/5_detail_place.odb \
 	    $(LAYOUT_TOOL) -exit scripts/check_floorplan.tcl 2>&1 | tee $(OWN)/floorplan.log
 
 # Whole sign-off from a clean build: every stage to GDS, the command on both workloads, and the own checks.

@@ -33,7 +33,9 @@ set flow_mode func
 # fixes the outline instead.
 set target_utilization 0.56
 set aspect_ratio 1.5
-set core_size {}
+# Fixed at RTL freeze from the first full placement (run 05): 56% utilization on a 1.5:1 die of
+# 273.24 x 183.60 um
+set core_size {268.92 179.28}
 set core_margin 2.16
 set tap_share 0.020
 set placement_share 0.056

@@ -8,8 +8,9 @@ first plan, and rows S1 to S6 from a second review of the in-flight ordering
 and the bucket pipeline in the revised plan. The specification carries every
 fix below.
 
-None of the tests and runs in the last column has run yet. Each is planned,
-and the column marks it so.
+The last column names the tests and runs that cover each row. Those marked
+"run" were run on the RTL of commit 49cccbd or on the layout of run 05 (see
+the run records) and passed, unless the column says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -24,94 +25,94 @@ and the column marks it so.
      - Checking an event against the stripes in flight read one in-flight SRAM row per stripe of its key. A stream to one die and block matches every earlier stripe of that key, so with n stripes in flight each event needed n reads of a single-port SRAM. Intake fell to one event per n cycles, and from about n = 4 the flag missed its 7 cycles.
      - high
      - Each entry keeps its key and its 16 pages in flops, compared against every event in one cycle. The SRAMs hold only the records for the notices, with one write and one read per stripe. ``INFLIGHT_ENTRIES`` (48 to 64) is set after the first synthesis.
-     - planned: ``+test=workload`` (same-bucket figure with stripes in flight), sign-off timing of the match
+     - run: ``+test=workload`` (1.000 cycles per event within one bucket), sign-off slack in every mode at SS and FF (run 05)
    * - R2
      - The directory's fill count was written in stage 2, before the insert stage knew whether the event was an absorbed repeat or an invalidate of an absent page, so the count drifted and a stale record of an older bucket was issued and cleaned. A full row's way was freed while two events of its key were past the lookup, and a new key took the way and lost them.
      - high
      - The insert stage owns fill count and validity, and the write-back follows its result. Lookups forward from every pending write. A way stays allocated while an event of its key is past the lookup.
-     - planned: ``+test=cases``, ``+test=random``. The pipeline model has one key and does not reach this case
+     - run: ``+test=cases``, ``+test=random``. The pipeline model has one key and does not reach this case
    * - R3
      - At one event per two cycles across buckets, one event's write-back and the next event's read fell on the same edge of the single-port directory and bucket store. One of them slipped and the rate became one event per three cycles.
      - high
      - Reads take odd cycles and writes even cycles, as in the specification's stage table.
-     - planned: ``+test=workload`` (cross-bucket figure). The pipeline model has one key and does not reach this case
+     - run: ``+test=workload`` (1.957 cycles per event across buckets). The pipeline model has one key and does not reach this case
    * - R4
      - With the intake stalled behind a held bucket, an accepted dirty event waited unmatched while its page's stripe completed, and the notice cleaned a page written again. Making the completion wait for the intake deadlocks, because the completion waits on the event, the event on the bucket, and the bucket on the entry that the completion frees.
      - high
      - Every accepted event is matched from the broadcast, which never waits on the bucket pipeline, and a completion never waits on the intake. The fixed delay first chosen for reading the flags was later replaced (S1).
-     - planned: ``+test=cases`` (full in-flight table with a re-dirty held in the intake), ``model/flc_messages.m`` (deadlock)
+     - run: ``+test=cases`` (full in-flight table with a re-dirty held in the intake), ``+test=replay`` (event waiting at the port), ``model/flc_messages.m`` (deadlock)
    * - R5
      - An invalidated page of an in-flight stripe was cleaned after the cache had reused its frame for another page. The notice carried only frame and page, so the cache cleaned data that was never flushed.
      - high
      - Invalidates go through the same match and mark the record dropped. A notice carries die, block, page, frame and an action.
-     - planned: ``+test=cases``, ``+test=random``
+     - run: ``+test=cases``, ``+test=random``
    * - R6
      - A stripe that left from the insert stage while a re-dirtying event of its key was still between the port and the insert stage got its flag only in cycle 8 or 9. The stage count also left out the registered SRAM outputs.
      - medium
      - The stage table counts the registered SRAM outputs. The compare against the events in flight at the snapshot was first made against stages 0 to 4 and is now the sequence-number history of S2.
-     - planned: ``model/flc_pipeline.m``, ``+test=cases``
+     - run: ``model/flc_pipeline.m``, ``+test=cases``, ``+test=replay`` (event accepted with an aged snapshot)
    * - R7
      - The directory's valid bits lived only in the SRAM. From a random or all-ones start the first event found its set full, evicted a garbage bucket and issued a stripe of frame 0x3FFFFF, whose notice cleaned a frame that was never flushed. A core reset alone or the end of BIST left the same garbage.
      - high
      - One valid flag per set in flops, cleared by core reset and at the end of BIST.
-     - planned: ``+test=resets`` (random start), ``+test=bist``, sign-off's netlist runs from random and all-ones starts, the four-state simulation
+     - run: ``+test=resets``, ``+test=bist``, sign-off's netlist runs from random and all-ones starts (run 05), the four-state simulation on RTL and final netlist
    * - R8
      - The APB flops of a group sat under their own multiplexer and tree (a few hundred sinks, 60 to 100 ps) beside the core flops (about 300 ps). One shift clock reached its group's flops about 200 ps apart, and the stagger ranged from 1.05 to 1.45 ns.
      - medium
      - Every sink under a group's multiplexers, core, APB and gated alike, is balanced to one insertion delay, and the stagger is measured at every flop.
-     - planned: stagger script on the routed design, ``+test=shift``
+     - run: stagger at every flop of the routed design, 45.1 ps at SS and 28.1 ps at FF from 1.25 ns (run 05), ``+test=shift``
    * - R9
      - With ``scan_en`` free in capture every group multiplexer was live, and the crossing check made each strip a clock domain of its own, so every path between strips failed as an unsynchronized crossing.
      - medium
      - ``scan_en`` is held by case analysis in every mode (0 in capture), because the tester changes it only with every clock stopped.
-     - planned: sign-off crossing and timing checks in capture mode
+     - run: sign-off crossings and slack in capture mode (run 05)
    * - R10
      - In shift mode the SRAM clocks hung from the core clock ahead of the group multiplexers, so the 11 macros' clock pins were unclocked and every SRAM input was an unconstrained endpoint.
      - medium
      - Each SRAM is clocked from its group's multiplexer, tapped early in that tree, and is idle in shift with its chip enable low.
-     - planned: the CI flow through global placement (unconstrained endpoints), sign-off timing in shift mode
+     - run: the CI flow through global placement (unconstrained endpoints), sign-off slack in shift mode (run 05)
    * - R11
      - The kit's SRAM Liberty charges 2.69 pJ per cycle whether or not the macro is accessed (2.42 mW at 900 MHz), and adding the specification's figures on top counted the SRAMs at 46.6 mW. Each rail had one bump per 5,000 um2, half the density of the ASAP7 case that the grid was taken from, which roughly doubles the drop, and the grid had no power estimate behind it.
      - medium
      - Run-time copies of the Liberty views, made by a committed script, give 2.0, 1.6 and 0.8 mW per accessed macro and 0.05 mW idle in shift. The specification carries a power estimate (about 50 mW, 1.2 W/mm2), feeds each bump over its pad and sizes M8 and M9 for it.
-     - planned: sign-off IR on the functional workload, sign-off or an own run for shift
+     - run: sign-off IR on the functional workload, 1.33% on VDD and 1.23% on VSS (run 05); shift workload by the own script, 0.69% and 0.94% (run 05)
    * - R12
      - The stripe number was the bare entry index, so a late or repeated completion after the entry was reused would clean the new stripe's pages before they were programmed.
      - low
      - The stripe tag adds a 2-bit generation, and a completion whose tag is not in flight is dropped and counted.
-     - planned: ``+test=cases`` (late and repeated completions), ``+test=random``
+     - run: ``+test=cases`` (late and repeated completions), ``+test=replay`` (repeat after one to four reuses), ``+test=random``
    * - R13
      - The logic budget used an LVT flop's clock to output and setup (90 ps), where an RVT flop at SS takes about 130 ps.
      - low
      - The budget is about 860 ps of logic and wire per cycle.
-     - planned: sign-off timing at SS
+     - run: sign-off slack at SS (run 05)
    * - S1
      - A page written again while its stripe's notices were being sent was reported clean, because the flags were read at a fixed delay after the completion was accepted and a notice could wait on ``notice_ready`` long after that.
      - high
      - Records stay in the match until their notice transfers, and the action is taken from the live state then. The cache follows the T-7 rule of the interface page for the last cycles.
-     - planned: ``+test=cases`` (dirty event at each offset from 10 cycles before a notice's transfer to its transfer, with ``notice_ready`` held low and toggling), ``model/flc_messages.m``
+     - run: ``+test=notice_window``, ``+test=replay`` (re-dirty while the notice waits), ``model/flc_messages.m``, ``model/flc_pipeline.m``
    * - S2
      - The compare at snapshot time missed the event directly behind the one that filled the bucket, and missed events still waiting in the intake during a stall, so their pages were later reported clean.
      - high
      - Events carry sequence numbers and the snapshot carries ``snap_seq``. Every younger event of the key is applied to the new entry from a history of the last 16 broadcasts.
-     - planned: ``model/flc_pipeline.m``, ``+test=cases`` (event right behind the filling one, events held in the intake while the snapshot waits for a free entry)
+     - run: ``model/flc_pipeline.m``, ``+test=cases`` (events while the snapshot waits for a free entry, which found an RTL fault, fixed in commit 93f942f), ``+test=replay``
    * - S3
      - A bucket row read before a delayed write-back lost a dirty page. X1 and X2 of bucket X (X2 forwarded), Y, and X3 entered stage 1 in cycles 1, 2, 3 and 5. X2's write-back slipped to an even cycle after X3's row read, so X3 read X without X2's page.
      - high
      - Every row read is checked against every pending row write and takes the newest. The next bucket's event is held for one slot when two last writes would need one even cycle.
-     - planned: ``+test=cases`` (this sequence). The pipeline model has one key and does not reach this case
+     - run: ``+test=cases`` (this sequence for every pair of four keys of one set, gaps of 0 to 2 cycles; a copy without the forwarding lost pages). The pipeline model has one key and does not reach this case
    * - S4
      - After a failed program nothing told the cache which pages to queue again, so they stayed dirty in the cache with no flush queued.
      - medium
      - A requeue action, sent for each page of a failed stripe that was neither written again nor invalidated.
-     - planned: ``+test=cases``, ``+test=random``
+     - run: ``+test=cases``, ``+test=random``
    * - S5
      - The re-dirty flag and the drop mark did not record which came last, so a page written again and then invalidated, or the reverse, got the action of whichever mark the notice checked first.
      - medium
      - One state per record, and the youngest event decides.
-     - planned: ``+test=cases`` (both orders), ``model/flc_messages.m``
+     - run: ``+test=cases`` (both orders), ``+test=replay``, ``model/flc_messages.m``
    * - S6
      - A completion from before a core reset matched a new stripe that had received the same tag after the in-flight table restarted, and cleaned pages that were never programmed.
      - high
      - None in the block, which cannot tell an old completion from a new one once its table has restarted. The specification requires ``core_rst_n`` to stay low until the back-end has finished or cancelled every earlier stripe.
-     - planned: ``+test=resets`` checks only that a completion whose tag is not in flight after a reset is dropped. The rule itself is the integrator's and no block-level test can check it.
+     - run: ``+test=resets`` checks only that a completion whose tag is not in flight after a reset is dropped. The rule itself is the integrator's and no block-level test can check it.

@@ -12,7 +12,9 @@ Every stream uses valid and ready. A transfer happens in a cycle of
 ``core_clk`` in which both are high. Valid, once high, stays high with its data
 unchanged until the transfer, and ready may rise and fall freely. Every
 functional input and output is registered next to its pin, so no output
-depends combinationally on an input.
+depends combinationally on an input. The one exception to the register at the
+pin is ``desc_data`` with ``desc_last``, which pass one multiplexer after two
+beat registers that serve the pins in turn.
 
 Ports
 -----

@@ -576,9 +576,12 @@ and macros over the core.
    * - core at 56%
      - 41,800
 
-A 1.5:1 landscape rectangle of that area is about 250 by 167 um, near the
-250 by 165 um that the rest of this page assumes. The outline is fixed at RTL
-freeze from the first full placement. Note that the macros take most of the utilization, so the cells
+A 1.5:1 landscape rectangle of that area is about 250 by 167 um. The first
+synthesis gave 65,890 cells rather than the 50,000 instances assumed here,
+mostly in the in-flight match (see the run records), so the flow sizes the
+core from the synthesized area instead, at 56%, and the first full pass gave
+a core of 268.92 x 179.28 um in a 273.24 x 183.60 um die. The outline is
+fixed at RTL freeze from that placement. Note that the macros take most of the utilization, so the cells
 alone fill only about a third of the area outside the macros. Congestion comes
 from the macro channels, not from cell density.
 
@@ -588,9 +591,9 @@ from the macro channels, not from cell density.
     +-----------------------------------------------------------------+
     | A0 |s0| B0  A1 |s1| B1  A2 |s2| B2  A3 |s3| B3 |                |
     | MY |  | R0  MY |  | R0  MY |  | R0  MY |  | R0 |  stripe issue  | 84 um
-    +------------------------------------------------+                |
-    | intake  dir   key match   IF0 |rd| IF1   reconciliation   cpl  |
-    | notices                   MY       R0                           |
+    +------------------------------------------------+                |    | dir                                                             |
+    | intake      IF0 (R0)      key match      IF1 (R0)        cpl    |
+    | notices                   reconciliation                        |
     +-----------------------------------------------------------------+
     south: APB, clocks, scan, BIST
 
@@ -599,23 +602,28 @@ k, A_k (group A, mirrored so its pins face east) and B_k (group B, pins facing
 west) face a channel that holds network slice k. Read data from both groups
 and the shared write data stay inside that channel, and descriptor beats pass
 from slice to slice towards stripe issue at the east end of the row. Each
-channel is 15 um wide, which the taps set, because the tap insertion leaves
+channel is 15.12 um wide, which the taps set, because the tap insertion leaves
 rows shorter than 14 um between macros without taps. The pin counts fit in
 that width with room to spare. Each channel takes 534 pin wires (267 per
 macro, one per 0.31 um of edge, about one M4 track in six), which end in the
 slice. Its vertical traffic is mainly the slice's 128 snapshot bits on their
 way to the in-flight store, and 15 um of M5 alone has over 300 tracks. A slice
-holds about 250 um2 of cells, a fifth of its channel. Four pairs and three 2
-um gaps between pairs make the row about 200 um wide, which leaves about 50 um
-for stripe issue.
+holds about 250 um2 of cells, a fifth of its channel. Four pairs and three 2.16
+um gaps between pairs make the row about 201 um wide, which leaves about 65 um
+for stripe issue. Every macro stands on a multiple of 2.16 um from the core
+edge, where the 0.27 um rows meet the 48 nm M4 track grid. A first trial placed
+an in-flight SRAM 12 nm off that grid, and every pin of its dense edge was off
+track.
 
-The two in-flight SRAMs (IF0 and IF1) sit below the row, under slices 1 and 2,
-with their pin edges facing each other across one read channel (rd). Their
-pins are the densest in the block, 521 on a 46.8 um edge, every second M4
-track. The channel holds the notice read register, and the 512 write data wires
-from the slices come down into it. On M3, M5 and M7 together, at half of their
-tracks, 512 vertical wires need about 16 um, so this channel is about 20 um
-wide. The directory sits near the intake on the west side. The key match sits
+The two in-flight SRAMs (IF0 and IF1) sit 15.12 um below the row, each
+centred under the boundary between two pairs (pairs 0 and 1, pairs 2 and 3),
+both unmirrored with their pins facing west. Their pins are the densest in the
+block, 521 on a 46.8 um edge, every second M4 track. The 512 write data wires
+come down from the slices through the gap above them, which also carries the
+row's horizontal traffic. At 10.8 um that gap overflowed one M2 edge after
+repair, so it is 15.12 um. Facing the two SRAMs across one shared read channel,
+as first planned, was not tried, because the layout as built routes with no
+overflow. The directory sits near the intake on the west side. The key match sits
 between the intake and the in-flight store and is fed by a buffered broadcast
 of each event.
 
@@ -708,7 +716,7 @@ output, so read data is registered next to the SRAM. This figure is pessimistic
 by the flop's own clock to output, and the early SRAM clock gives another
 60 ps. The insertion loop is estimated at 13 gate levels plus one gather and
 broadcast across the row, about 600 ps. The in-flight match compares one event
-against 64 keys and 1,024 pages in one cycle behind a registered broadcast.
+against 48 keys and 768 pages in one cycle behind a registered broadcast.
 
 Every functional port is registered next to its pin. The requirement gives the
 share of the period that lies outside the block.

@@ -1,0 +1,68 @@
+Runs
+====
+
+One row for each run that decided something. Timing is the worst slack in
+ps over the functional modes at SS for setup and over every mode at SS and
+FF for hold, from the flow's own reports unless a sign-off run is named.
+Figures that rest on the SRAMs' typical-only timing views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01 first synthesis
+     - 3c2768d
+     - synthesis (64 entries)
+     -
+     -
+     -
+     -
+     -
+     - 76,650 cells
+   * - 02 trial placement
+     - working tree after 977dde9
+     - detailed placement
+     - -23.7
+     - -1,955
+     - +8.2
+     -
+     -
+     - 11,183 before the scan swap
+   * - 03 first full pass
+     - d6ec3ae
+     - global route, stopped on one edge over capacity
+     - +59 at placement
+     - 0
+     -
+     - 1 edge
+     -
+     -
+   * - 04 renamed clock nets
+     - ad03fe2
+     - GDS
+     - +23.4
+     - 0
+     - +12.7
+     - 0
+     - 0 router, 132 deck (M4.S.2)
+     - 12,328
+   * - 05 first whole sign-off
+     - c55d3bf (layout), 6f604cd (GDS)
+     - GDS and sign-off
+     - +21.3 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 12,328 (cells), 50,167 die
+
+Records: ``01_first_synthesis.rst``, ``02_trial_placement.rst``, ``03_first_full_pass.rst``
+(runs 03 to 05). ``signoff.csv`` holds the figures of the last recorded sign-off.

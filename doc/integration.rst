@@ -149,10 +149,12 @@ Pins
      - ``apb_*``, ``core_clk``, ``core_rst_n``, ``shift_clk*``, ``scan_*``, ``test_mode``, ``mbist_*``
 
 The north edge has no pins. Each shift clock pin sits on the south edge below
-the strip of flops that it clocks. The pin placement script writes the pin
-order of each edge to a file for the neighbour on that edge. That script has
-not landed yet, so the file names are not fixed. They will be listed here when
-it does.
+the strip of flops that it clocks. The floorplan stage writes the pin
+order of each edge, with layer and position, for the neighbour on that edge:
+``doc/pin_order/west.txt`` for the DRAM cache side, ``doc/pin_order/east.txt``
+for the flash back-end and ``doc/pin_order/south.txt`` for the APB master, the
+clock and reset sources and the test controller. ``make pin-order`` copies
+them from the build.
 
 Hand-off views
 --------------
@@ -167,7 +169,7 @@ Hand-off views
    * - LEF
      - outline, pins on the edges above, obstructions on M1 to M7, supply pins on M9
    * - Liberty
-     - block timing at SS and FF for each mode
+     - block timing at SS and FF, written from the functional mode's constraints
    * - netlist
      - routed Verilog netlist with the scan chains stitched
    * - SPEF
@@ -180,5 +182,8 @@ Hand-off views
      - static drop per rail for the functional and the shift workload, with the power each was run at
 
 The SRAM macros have typical-only timing views, so every timing figure and
-view that rests on them is an estimate. The Makefile builds these views. None
-of them has been built yet.
+view that rests on them is an estimate. ``make views`` builds these views
+under ``build/flc`` (``10_final.gds``, ``10_final.lef``, ``10_final_ss.lib``,
+``10_final_ff.lib``, ``10_final.v``, ``10_final.spef``, ``10_final.<mode>.sdc``,
+``scan_chains.txt``); run 05 built them. The IR results are in the sign-off
+report of the functional workload and in the own shift IR check.

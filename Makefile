@@ -18,6 +18,9 @@ KIT_LIBERTY_SS = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(
     /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
     $(addprefix /opt/orfs/flow/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram7_64x256.lib fakeram7_128x64.lib)
 
+# Run-time SRAM views, which the sign-off configuration names for every corner
+POWER_LIB = $(FLC_BUILD)/power_lib
+
 .PHONY: help ci ci-function ci-flow model bench early chains own-checks clean FORCE
 
 help:
@@ -46,7 +49,7 @@ ci-flow: equiv early floorplan-check chains
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/bench
 
-early: $(FLC_BUILD)/4_global_place.odb
+early: $(FLC_BUILD)/4_global_place.odb $(POWER_LIB)/fakeram_256x128.lib
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(FLC_BUILD)/4_global_place.def --out build/signoff/early
 
 # Scan chains against the targets, on the placed design
@@ -63,7 +66,6 @@ clean:
 	rm -rf build/flc build/signoff build/model
 
 # Run-time SRAM views for power and IR, generated from the kit's views
-POWER_LIB = $(FLC_BUILD)/power_lib
 $(POWER_LIB)/fakeram_256x128.lib: scripts/sram_power_views.py
 	$(PYTHON) scripts/sram_power_views.py $(POWER_LIB)
 

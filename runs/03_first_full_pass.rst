@@ -79,6 +79,13 @@ APB flop. Both are listed in the sign-off configuration with their reasons
 (commit 2ca4cef), and both checks passed on the same layout afterwards. The
 record check needs a run with ``--record``, which is run 06.
 
+While the sign-off of run 05 ran, a make call for the own checks rebuilt
+every stage in the same folder, because the settings file had changed (the
+outline was fixed at the values that the flow had computed). The rebuilt
+layout gave the same figures at every stage and the same stagger to 0.1 ps,
+but the sign-off of run 05 may have read files from both builds. Run 06 is
+the whole sign-off of the rebuilt layout, with nothing else writing to it.
+
 The own checks on the final layout of run 05 all passed: 32 chains of 508 to
 509 flops (0.20% spread, eight per group), a scan shift of 1,022 cycles
 through every chain with no error, no unknown control output after reset on

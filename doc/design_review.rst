@@ -75,7 +75,7 @@ the run records) and passed, unless the column says otherwise.
      - The kit's SRAM Liberty charges 2.69 pJ per cycle whether or not the macro is accessed (2.42 mW at 900 MHz), and adding the specification's figures on top counted the SRAMs at 46.6 mW. Each rail had one bump per 5,000 um2, half the density of the ASAP7 case that the grid was taken from, which roughly doubles the drop, and the grid had no power estimate behind it.
      - medium
      - Run-time copies of the Liberty views, made by a committed script, give 2.0, 1.6 and 0.8 mW per accessed macro and 0.05 mW idle in shift. The specification carries a power estimate (about 50 mW, 1.2 W/mm2), feeds each bump over its pad and sizes M8 and M9 for it.
-     - run: sign-off IR on the functional workload, 1.33% on VDD and 1.23% on VSS (run 05); shift workload by the own script, 0.69% and 0.94% (run 05)
+     - run: sign-off IR on the functional workload, 1.33% on VDD and 1.23% on VSS, and on the shift workload, 0.79% and 1.10% (run 06)
    * - R12
      - The stripe number was the bare entry index, so a late or repeated completion after the entry was reused would clean the new stripe's pages before they were programmed.
      - low

@@ -99,3 +99,13 @@ Not checked here: the shift workload's IR by sign-off itself (the own script
 stands in, with an assumed activity of every flop toggling on half the shift
 edges), and the timing of the SRAM paths beyond their typical-only views, so
 the slack figures that rest on them are estimates.
+
+Run 06 signed off that layout whole, with ``--record``::
+
+    SIGNOFF PASS flc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift workload ran in its own configuration (``signoff/flc_shift.toml``,
+power and IR only): 13.0 mW, drop 0.79% on VDD and 1.10% on VSS against
+2.4%, both passed. Full excerpts are in ``signoff/run06_flc.txt`` and
+``signoff/run06_flc_shift.txt`` beside this record. A fresh clone then rebuilt
+every stage with ``make handoff own-checks`` and gave the same figures.

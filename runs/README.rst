@@ -63,6 +63,15 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0
      - 12,328 (cells), 50,167 die
+   * - 06 whole sign-off with record
+     - 2ca4cef (configuration), layout rebuilt from it
+     - sign-off: SIGNOFF PASS for flc
+     - +21.3 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 12,328 (cells), 50,167 die
 
 Records: ``01_first_synthesis.rst``, ``02_trial_placement.rst``, ``03_first_full_pass.rst``
 (runs 03 to 05). ``signoff.csv`` holds the figures of the last recorded sign-off.

@@ -14,29 +14,31 @@ staggered shift clocks.
 
 ## Targets and results
 
-Not signed off yet: the sign-off command's whole run on run 05 failed only
-on items since listed (structure, crossings) and on the missing run record,
-and the shift workload's IR rests on an own script. Figures name the run in
-`runs/` and its commit. SRAM timing and power rest on typical-only or
-run-time views of the kit's SRAMs, so those figures are estimates.
+The level `flc` is signed off: run 06 of the sign-off command gave
+`SIGNOFF PASS flc: 28 passed` on the layout built from commit 2ca4cef, and
+the shift workload's power and IR passed in its own configuration
+(`flc-shift`, run 06). The own checks below passed on the same layout, built
+again from a fresh clone. SRAM timing and power rest on typical-only or
+run-time views of the kit's SRAMs, so those figures are estimates. Figures
+name the run in `runs/` and its commit.
 
 | Target | Specification | Result | Run (commit) | Status |
 |---|---|---|---|---|
-| Core clock | 900 MHz at SS, every mode | setup slack +21.3 ps, all modes at SS and FF | 05 (c55d3bf) | met, estimate |
-| Hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps | 05 (c55d3bf) | met |
-| Port budgets | 40% west, 55% east, 45% APB | sign-off `sdc` and `constrained` passed | 05 (c55d3bf) | met |
+| Core clock | 900 MHz at SS, every mode | setup slack +21.3 ps, all modes at SS and FF | 06 (2ca4cef) | met, estimate |
+| Hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps | 06 (2ca4cef) | met |
+| Port budgets | 40% west, 55% east, 45% APB | sign-off `sdc` and `constrained` passed | 06 (2ca4cef) | met |
 | Throughput | same bucket 1.0, across buckets 2.0 cycles per event at most | 1.000 and 1.957 | 05 (49cccbd bench) | met |
 | Utilization | 56% at RTL freeze | 55.6%, core 268.92 x 179.28 um, die 273.24 x 183.60 um (1.49:1) | 05 (c55d3bf) | met |
 | Size | about 50,000 placed instances | 65,879 synthesized cells, 76,154 placed cells | 05 (c55d3bf) | over: in-flight entries at the minimum of 48 |
 | SLVT | at most 28% of cells | 0% | 05 (c55d3bf) | met |
 | Scan | 32 chains, 8 per group, lengths within 2% | 32 chains of 508 to 509 flops, 0.20% | 05 (c55d3bf) | met (own check) |
 | Shift stagger | within 100 ps of 1.25 ns at the flops | 45.1 ps at SS, 28.1 ps at FF | 05 (c55d3bf) | met (own check) |
-| Static IR, functional | under 3% at 1.25x power (2.4% at the workload) | 1.33% VDD, 1.23% VSS at 26.5 mW | 05 (c55d3bf) | met, estimate |
-| Static IR, shift | as above | 0.69% VDD, 0.94% VSS | 05 (c55d3bf) | own script stands in; open in sign-off |
+| Static IR, functional | under 3% at 1.25x power (2.4% at the workload) | 1.33% VDD, 1.23% VSS at 26.5 mW | 06 (2ca4cef) | met, estimate |
+| Static IR, shift | as above | 0.79% VDD, 1.10% VSS at 13.0 mW (sign-off); 0.69% and 0.94% by the own script | 06 (2ca4cef) | met, estimate |
 | Hold buffers | under 8% of cell area | 1.62% | 05 (c55d3bf) | met (own check) |
-| DRC, LVS | no class of error beyond a stock block's | passed, with the SRAM cells empty in the GDS | 05 (6f604cd) | met |
+| DRC, LVS | no class of error beyond a stock block's | passed, with the SRAM cells empty in the GDS | 06 (2ca4cef) | met |
 | Scan shift and BIST on the final netlist | pass | pass, and BIST fails with each injected fault | 05 (c55d3bf) | met (own check) |
-| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 100% and 100%; 27 of 30 and 19 of 20 | 05 (49cccbd) | met |
+| Bench, coverage, mutants | bench passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 12 runs pass; 100% and 100%; 27 of 30 and 19 of 20 | 06 (2ca4cef) | met |
 
 ## RTL freeze
 

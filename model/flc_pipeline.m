@@ -147,7 +147,7 @@ var
   skid: Notice;
   notice_out: Notice;
 
--- Event helpers
+-- Event procedures
 
 function action_of(inval: boolean): RecordState;
 begin

@@ -67,7 +67,7 @@ The test command, which CI runs, is `make ci`.
 | `model/` | protocol models and their runner |
 | `constraints/` | SDC by mode |
 | `flow/` | layout stages, one Tcl file a stage, and their settings |
-| `scripts/` | own checks and helpers (scan, targets, power views, pictures, GDS) |
+| `scripts/` | own checks and flow scripts (scan, targets, power views, pictures, GDS) |
 | `signoff/` | sign-off configurations, the specification's limits, known misses |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface, review, integration notes |

@@ -78,3 +78,8 @@ max = 1.0
 [[goal]]
 figure = "bench_cross_bucket_cycles_per_event"
 max = 2.0
+
+# Outline fixed at RTL freeze: 56% utilization on a 1.5:1 die of 273.24 x 183.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 50167.0

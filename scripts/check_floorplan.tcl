@@ -1,4 +1,4 @@
-# Floorplan targets against a placed database: laypnr -exit scripts/check_floorplan.tcl
+# Floorplan targets against a placed database, run by the layout tool (make own-floorplan)
 # FLC_CHECK_DB picks the database (default the detailed placement) and FLC_SETTINGS the settings file.
 
 set settings [expr {[info exists ::env(FLC_SETTINGS)] ? $::env(FLC_SETTINGS) : [file join [file dirname [info script]] .. flow settings.tcl]}]

@@ -372,13 +372,16 @@ module flc_tb;
       bist_edges = 0;
 
     if (reset_seen) begin
-      judge_unknown("dirty_ready", dirty_ready);
-      judge_unknown("inval_ready", inval_ready);
-      judge_unknown("cpl_ready", cpl_ready);
-      judge_unknown("notice_valid", notice_valid);
-      judge_unknown("desc_valid", desc_valid);
-      judge_unknown("mbist_done", mbist_done);
-      judge_unknown("mbist_fail", mbist_fail);
+      // Outputs are defined from the fourth edge of a core reset, which shows at sample 5
+      if (core_rst_n || reset_edges >= 5) begin
+        judge_unknown("dirty_ready", dirty_ready);
+        judge_unknown("inval_ready", inval_ready);
+        judge_unknown("cpl_ready", cpl_ready);
+        judge_unknown("notice_valid", notice_valid);
+        judge_unknown("desc_valid", desc_valid);
+        judge_unknown("mbist_done", mbist_done);
+        judge_unknown("mbist_fail", mbist_fail);
+      end
 
       // Nothing moves from the fourth edge of a core reset on. Outputs are
       // sampled before the edge updates them, so edge 4 shows at sample 5.
@@ -902,10 +905,146 @@ module flc_tb;
       fail("reset was not seen");
   endtask
 
+  // Four directory sets with four stress keys each, so that every way of
+  // those sets holds a bucket and rows sit in both SRAM groups whatever the
+  // way mapping
+  localparam int STRESS_SETS = 4;
+  localparam int STRESS_KEYS = 4 * STRESS_SETS;
+  localparam int STRESS_RAMP_ROUNDS = 40;
+  localparam int STRESS_CYCLES = 18000;
+
+  bit stress_on = 0;
+  int stress_round = 0;
+
+  function automatic bit [15:0] stress_key(int index);
+    return {4'(6 + index / STRESS_SETS), 5'h0D, 7'(16 + 29 * (index % STRESS_SETS))};
+  endfunction
+
+  // Round in which key k sends its first event. Keys join in the order 0, 2,
+  // 4 to 14, 15, 13 to 1, so consecutive fills lie 14 to 18 turns apart. In
+  // plain order key 15 and key 0 would fill one turn apart every 16 rounds,
+  // and their descriptors would stall the pipeline.
+  function automatic int stress_join(int index);
+    return index % 2 == 0 ? index / 2 : STRESS_KEYS - 1 - index / 2;
+  endfunction
+
+  function automatic int stress_index(bit [15:0] key);
+    for (int k = 0; k < STRESS_KEYS; k++) begin
+      if (stress_key(k) == key)
+        return k;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit page_listed(bit [9:0] pages[$], bit [9:0] page);
+    foreach (pages[i]) begin
+      if (pages[i] == page)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // One dirty event per key and round, so every bucket gains one record a
+  // round and, once all keys have joined, one bucket fills per round. The
+  // event is a page of the key's stripe in flight dirtied again, a page that
+  // a requeue notice sent back, or a fresh page.
+  //
+  // Two pages of each stripe in flight are invalidated, 6 and 10 turns after
+  // the key's next dirty event. An invalidate is taken about four events
+  // ahead of the dirty events pushed with it, so it meets an open bucket and
+  // reads the row (with no bucket it touches no SRAM), and its neighbours are
+  // keys of other sets and other buckets. A neighbour of its own set would
+  // hold it for a slot, and one of its own key would join it into a run that
+  // skips the reads. It skips pages that are queued again, so the counts
+  // stay in step and the fills stay evenly spaced.
+  task automatic stress_traffic();
+    bit [9:0] open_pages[STRESS_KEYS][$];
+    bit [9:0] flight_pages[STRESS_KEYS][$];
+    bit [9:0] resend[STRESS_KEYS][$];
+    int next_page[STRESS_KEYS];
+    int inval_key[$];
+    bit [9:0] inval_page[$];
+    longint inval_turn[$];
+    longint turn;
+    int notices_read;
+
+    foreach (next_page[k])
+      next_page[k] = 64 * k;
+    notices_read = notice_log.size();
+    turn = 0;
+    stress_round = 0;
+    while (stress_on) begin
+      for (int k = 0; k < STRESS_KEYS; k++) begin
+        bit [9:0] page;
+        if (stress_join(k) > stress_round)
+          continue;
+        while (stress_on && dirty_queue.size() >= 4)
+          @(negedge core_clk);
+        if (!stress_on)
+          break;
+
+        // The cache sends a requeued page again, unless it is queued already
+        for (; notices_read < notice_log.size(); notices_read++) begin
+          bit [63:0] notice;
+          int owner;
+          notice = notice_log[notices_read];
+          owner = stress_index(notice[47:32]);
+          if (owner >= 0 && notice[49:48] == ACTION_REQUEUE && !page_listed(open_pages[owner], notice[31:22])
+              && !page_listed(resend[owner], notice[31:22]))
+            resend[owner].push_back(notice[31:22]);
+        end
+
+        // Invalidates that are due
+        while (inval_turn.size() > 0 && inval_turn[0] <= turn) begin
+          int owner;
+          owner = inval_key.pop_front();
+          page = inval_page.pop_front();
+          void'(inval_turn.pop_front());
+          if (!page_listed(open_pages[owner], page) && !page_listed(resend[owner], page))
+            send_inval(stress_key(owner), page);
+        end
+
+        // Two pages of the stripe in flight to invalidate, one to dirty again
+        if (flight_pages[k].size() > 0) begin
+          for (int i = flight_pages[k].size() - 1; i > 0; i--) begin
+            int j;
+            j = random_range(0, i);
+            page = flight_pages[k][i];
+            flight_pages[k][i] = flight_pages[k][j];
+            flight_pages[k][j] = page;
+          end
+          inval_key.push_back(k);
+          inval_page.push_back(flight_pages[k][0]);
+          inval_turn.push_back(turn + 6);
+          inval_key.push_back(k);
+          inval_page.push_back(flight_pages[k][1]);
+          inval_turn.push_back(turn + 10);
+          if (chance(50) && !page_listed(resend[k], flight_pages[k][2]))
+            resend[k].push_front(flight_pages[k][2]);
+          flight_pages[k].delete();
+        end
+
+        if (resend[k].size() > 0) begin
+          page = resend[k].pop_front();
+        end else begin
+          page = 10'(next_page[k]);
+          next_page[k] = (next_page[k] + 1) % 1024;
+        end
+        void'(send_dirty(stress_key(k), page));
+        open_pages[k].push_back(page);
+        if (open_pages[k].size() == 16) begin
+          flight_pages[k] = open_pages[k];
+          open_pages[k].delete();
+        end
+        turn++;
+      end
+      stress_round++;
+    end
+  endtask
+
   // Workload
   task automatic test_workload();
-    int base;
-    bit [15:0] previous_key;
+    longint events_before;
     real same_rate;
     real cross_rate;
     start();
@@ -937,30 +1076,30 @@ module flc_tb;
     flush_and_wait();
     set_ctrl(1, 0);
 
-    // Busy window for power
+    // Busy phase for power: ramp, stress window, then the queued events
     set_profile(0, 95, 95, 16, 64, 5, 1);
-    requeue_resend = 1;
     $display("FIGURE workload_start_ns %0.1f", $realtime);
-    base = 0;
-    previous_key = 16'h0040;
-    for (int burst = 0; burst < 640; burst++) begin
-      bit [15:0] key;
-      key = {4'(burst % 3), 12'h40 + 12'(burst % 5)};
-      fill_stripe(key, base);
+    stress_on = 1;
+    fork
+      stress_traffic();
+    join_none
+    while (stress_round < STRESS_RAMP_ROUNDS)
+      @(negedge core_clk);
 
-      // Invalidate and re-dirty pages of the stripe before, now in flight
-      send_inval(previous_key, (base + 1008 + random_range(0, 15)) % 1024);
-      send_inval(previous_key, (base + 1008 + random_range(0, 15)) % 1024);
-      if (chance(50))
-        void'(send_dirty(previous_key, (base + 1008 + random_range(0, 15)) % 1024));
-      previous_key = key;
-      base = (base + 16) % 1024;
-      while (dirty_queue.size() > 24)
-        @(negedge core_clk);
-    end
+    $display("FIGURE stress_start_ns %0.1f", $realtime);
+    events_before = model.events;
+    wait_cycles(STRESS_CYCLES);
+    $display("FIGURE stress_end_ns %0.1f", $realtime);
+    $display("workload: %0d events in the %0d cycles of the stress window", model.events - events_before,
+             STRESS_CYCLES);
+    // Across buckets the pipeline takes one event per two cycles, and the window must stay near that
+    if (model.events - events_before < STRESS_CYCLES * 45 / 100)
+      fail($sformatf("stress window took %0d events in %0d cycles, below 0.45 a cycle",
+                     model.events - events_before, STRESS_CYCLES));
+    stress_on = 0;
     wait_events_taken();
     $display("FIGURE workload_end_ns %0.1f", $realtime);
-    requeue_resend = 0;
+
     set_profile(0, 100, 100, 8, 24, 0, 0);
     drain();
     flush_and_wait();

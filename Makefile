@@ -66,7 +66,8 @@ clean:
 	rm -rf build/flc build/signoff build/model
 
 # Run-time SRAM views for power and IR, generated from the kit's views
-$(POWER_LIB)/fakeram_256x128.lib: scripts/sram_power_views.py
+STAMP_INPUTS_power_views = scripts/sram_power_views.py
+$(POWER_LIB)/fakeram_256x128.lib: $(STAMP_DIR)/power_views.sha
 	$(PYTHON) scripts/sram_power_views.py $(POWER_LIB)
 
 # IR feed points under the bump pads, from the routed layout

@@ -1,5 +1,5 @@
 # Sign-off of the shift workload: the functional configuration with the shift run's power and IR
-include = ["signoff/flc.toml", "signoff/flc_power.toml"]
+include = ["signoff/flc.limits.toml", "signoff/flc_power.toml", "signoff/flc_design.toml"]
 name = "flc-shift"
 
 [power]

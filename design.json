@@ -88,7 +88,7 @@
       "+test=resets",
       "+test=cdc",
       "+test=bist",
-      "+test=bist_fault +mbist_fault=256x128:17:5:1",
+      "+test=bist_fault +mbist_bridge=256x128:17:5:0",
       "+test=random +seed=1",
       "+test=random +seed=29",
       "+test=replay"

@@ -116,3 +116,39 @@ the run records) and passed, unless the column says otherwise.
      - high
      - None in the block, which cannot tell an old completion from a new one once its table has restarted. The specification requires ``core_rst_n`` to stay low until the back-end has finished or cancelled every earlier stripe.
      - run: ``+test=resets`` checks only that a completion whose tag is not in flight after a reset is dropped. The rule itself is the integrator's and no block-level test can check it.
+
+Mutants that no port shows
+--------------------------
+
+The sign-off's mutants check leaves three mutants that we answer with an
+argument rather than a test. Each changes which SRAM row is used, when an
+SRAM is enabled, or the absolute value of a count that the logic only ever
+compares with itself, so no port, register or test mode of the block can show
+the difference.
+
+A fourth, ``u_mbist.address[0]`` inverted in ``~address[0]``, gives every bit
+of a word the same value in the second background, so BIST writes alternating
+solid words instead of a checkerboard. ``+test=bist_fault`` now catches it with
+a bridge between two neighbouring bits of one word in the SRAM model, which
+only the checkerboard finds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 40 16
+
+   * - Mutant
+     - What it changes
+     - Why nothing outside the block shows it
+     - What would show it
+   * - ``u_directory.u_sram.addr[2]`` inverted in ``bist_sel ? bist_addr : addr``, in the directory's SRAM wrapper
+     - Every functional access of the directory SRAM goes to row s xor 4 instead of row s. This covers the stage 1 read, the write-back of the pending result and the reads of ageing and flush. The BIST port is unchanged.
+     - The functional side reads only rows that it has written itself through the same inverted bit, so the rows are just renumbered and every read returns what was last written for that set. A row is read as data only after a functional write has set the valid flag of its set, and core reset and the end of BIST clear every valid flag (R7), so the function never reads what BIST left. BIST in turn writes every word (March C- element up(w0)) before it reads any, so it never sees what the function left. No port or register gives a row number, and scan shift holds the chip enable low.
+     - A look at the array itself, such as a BIST that reads before it writes or reports fail addresses, or a defect at a known row, which would disturb set r xor 4 instead of set r. The models' fault plusargs could show this in simulation, but the block's functional behaviour with a faulty directory is not specified, so such a test could not be checked against the specification.
+   * - ``'rst | mbist_clear'`` stuck at 0 in the logic of ``u_directory.epoch``
+     - The age epoch is no longer cleared by a core reset or at the end of BIST, and carries on from the value it held.
+     - The epoch is only used relative to stamps, modulo 4. A bucket is due when its stamp equals the epoch less 2, the victim is the way with the largest epoch less stamp, and the per-set summary and the hold on the advance index stamps the same way. Everything else that holds a stamp is cleared at the same time: the set valid flags, which mask the stamps left in the SRAM rows, the three summary vectors, the pending result, the tick and the armed advance. The pipeline stages, whose rows carry stamps, are cleared by core reset and are empty at the end of BIST, because nothing enters them while BIST runs. After either clear the first bucket therefore takes the current epoch as its stamp, and every later compare gives the same result as it would from zero. The tick restarts at 1 in both cases, so the advances come at the same times. The epoch is not in ``STATUS`` or any other register.
+     - A read of the epoch itself, through a register or a scan unload. ``+test=resets`` runs ageing across a core reset (five keys of one set, so that one is evicted, are open when the reset falls part-way through an epoch, and six buckets opened afterwards must leave aged within two periods), and the mutant still passes it, as the argument predicts.
+   * - ``u_inflight.sram_ce`` stuck at 1
+     - Both in-flight record SRAMs are enabled in every cycle. In a cycle with no snapshot write and no completion read they read the row of the entry named by the last completion's tag.
+     - The read data are used only by the notice walk, from the read that starts it until its last notice, and during a walk the extra reads return the same row. The completion port stays not ready from the acceptance of a completion until its entry is released, so the tag that addresses the read holds. The entry stays busy until after its last notice, so no snapshot writes that row, and a snapshot write in the same cycle is a write and leaves the read data alone. Outside a walk the read data are not used. In BIST the wrapper takes its chip enable from the BIST port, and in scan shift it holds it low.
+     - Power. Both macros are accessed in every functional cycle instead of about once per stripe and notice walk, which a power or IR analysis with the access energies of the specification, section Memories, or a supply current measurement would show.

@@ -11,8 +11,10 @@ back-end reports completion we can tell the cache which pages are now clean
 and which were written again in the meantime and must stay dirty.
 
 The block is one flat level with the top module ``flc`` and its limits in
-``signoff/flc.limits.toml``. About 50,000 placed instances and 11 macros fit
-one run of the router and of sign-off, so there are no partitions, flat timing
+``signoff/flc.limits.toml``. The plan assumed about 50,000 placed instances.
+As built at 48 in-flight entries the block has 65,879 cells after synthesis and
+76,154 placed cells (run 05) plus 11 macros. That still fits one run of the
+router and of sign-off, so there are no partitions, flat timing
 across a hierarchy does not apply, and the whole IR-drop limit belongs to this
 level. What the ports and registers show is given in the interface page
 (Interface of the flush coalescer). This page explains how the block does it
@@ -265,10 +267,15 @@ Normal operation), so the two sides cannot wait on each other.
 The number of usable in-flight entries is the parameter ``INFLIGHT_ENTRIES``,
 planned at 64 and accepted from 48 to 64. An entry holds about 215 flops (key,
 16 pages of 10 bits, count, generation and a 2-bit state per record) and 17
-comparators, about 470 instances. The match is therefore the largest
-structure, and the parameter moves the size by about 7,500 instances between
-48 and 64. It is set after the first synthesis to come nearest 50,000 placed
-instances.
+comparators. The plan put that at about 470 instances. The final netlist gives
+32,374 cells to the 48 entries, 674 an entry, once the scan flops (each
+SDFH is a flop and a multiplexer), the page comparators with their state update,
+and the hold and repair buffers of the layout are counted. The rest of the
+in-flight unit (the entry select, the key match reduction, the snapshot
+shadow and the completion path) takes another 13,369 cells, so the unit is 60%
+of the block. The parameter stands at 48, the bottom of its range, and the
+block is still about 50% over the planned count. The cell count of every unit
+of the final netlist is in the run record of run 07 (``scripts/unit_cells.py``).
 
 In-flight match and notice actions
 ----------------------------------
@@ -565,7 +572,7 @@ and macros over the core.
      - 3,112
    * - 1 x ``fakeram7_128x64``
      - 361
-   * - 50,000 instances at about 0.13 um2
+   * - 50,000 instances at about 0.13 um2 (plan)
      - 6,500
    * - in-flight match scan flops above that average
      - 2,000
@@ -764,19 +771,19 @@ outcome open.
    * - Run
      - Drives and checks
    * - ``+test=workload``
-     - full-rate insertion with stripe issue and reconciliation busy, gives the activity for power and functional IR, prints both throughput figures
+     - both throughput figures, then a stress window of 18,000 cycles (``FIGURE stress_start_ns`` to ``stress_end_ns``) with sixteen keys over four directory sets at the across-bucket rate, stripes, completions with failed programs and notices flowing throughout, which gives the activity for power and functional IR. The window fails below 0.45 events a cycle
    * - ``+test=shift``
      - on the scanned netlist, random fill shifted through every chain at 200 MHz, gives the activity for shift IR. On the RTL, which has no chains, it checks only that the ports stay idle while shifting
    * - ``+test=cases``
      - every row of the interface page's section Requests that meet, each failing case of the design review, and each model counterexample
    * - ``+test=resets``
-     - each reset alone in mid-traffic and both together, at the minimum length, from a random start, in each cycle of a transfer between the clocks, and an access in the first cycle after each reset
+     - each reset alone in mid-traffic and both together, at the minimum length, from a random start, in each cycle of a transfer between the clocks, an access in the first cycle after each reset, and ageing across a core reset that falls part-way through an epoch
    * - ``+test=cdc``
      - APB accesses at random phase against a busy core, registers and counters
    * - ``+test=bist``
      - BIST over clean memories, then normal operation with all buckets empty
    * - ``+test=bist_fault``
-     - BIST with one stuck bit set in a macro model by a plusarg, which must raise ``mbist_fail``
+     - BIST with a bridge between two neighbouring bits of one word, set in a macro model by a plusarg (``+mbist_bridge``), which must raise ``mbist_fail``. Only the checkerboard background finds that fault. The models also take a stuck bit (``+mbist_fault``), which the own BIST check on the final netlist uses
    * - ``+test=random``
      - random traffic with random ready on notices and descriptors, random completions including failed programs and stale tags
 

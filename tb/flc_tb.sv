@@ -2039,6 +2039,58 @@ module flc_tb;
       fail($sformatf("first event after core reset taken %0d cycles after it ended", waited));
   endtask
 
+  // Ageing across a core reset. The reset falls part-way through an epoch
+  // with buckets open, and the buckets opened after it must still leave aged
+  // within two periods of their first record.
+  task automatic ageing_across_reset();
+    bit [15:0] keys[6];
+    longint opened[6];
+    longint limit;
+    int first;
+    int index;
+
+    // Five keys of one set, so the last evicts, and the others open or due at the reset
+    set_profile(0, 100, 100, 8, 24, 0, 0);
+    set_age_period(AGE_TEST_PERIOD);
+    set_ctrl(1, 0);
+    for (int i = 0; i < 5; i++)
+      void'(send_dirty({4'hD, 5'(i), 7'h51}, 10'(i)));
+    wait_events_taken();
+    wait_cycles(AGE_TEST_PERIOD * 24 + 5);
+    core_reset();
+    wait_cycles(8);
+    apb_expect(ADDR_AGE_PERIOD, 32'h0400, "AGE_PERIOD after a core reset");
+    apb_expect(ADDR_CTRL, 32'h2, "CTRL after a core reset");
+
+    // New buckets in six sets, opened across several epochs
+    set_age_period(AGE_TEST_PERIOD);
+    first = descriptor_log.size();
+    foreach (keys[i]) begin
+      keys[i] = {4'hD, 5'(i + 8), 7'(7'h51 + i)};
+      void'(send_dirty(keys[i], 10'(i)));
+      wait_events_taken();
+      opened[i] = last_dirty_cycle;
+      wait_cycles(23);
+    end
+    wait_descriptors(first + 6, 3 * AGE_TEST_PERIOD * 16 + 400);
+    foreach (keys[i]) begin
+      index = find_descriptor(keys[i], -1, first);
+      if (index < 0) begin
+        fail($sformatf("ageing after a core reset: key %04h was not issued", keys[i]));
+        continue;
+      end
+      if (descriptor_log[index].reason != REASON_AGED)
+        fail($sformatf("ageing after a core reset: key %04h issued with reason %0d", keys[i],
+                       descriptor_log[index].reason));
+      limit = opened[i] + 2 * AGE_TEST_PERIOD * 16 + 8 * 6 + 24;
+      if (descriptor_log[index].cycle > limit)
+        fail($sformatf("ageing after a core reset: key %04h issued %0d cycles after its first record, limit %0d",
+                       keys[i], descriptor_log[index].cycle - opened[i], limit - opened[i]));
+    end
+    drain();
+    set_age_period('h400);
+  endtask
+
   task automatic test_resets();
     bit [31:0] rdata;
     bit slverr;
@@ -2121,6 +2173,8 @@ module flc_tb;
       apb_expect(ADDR_CTRL, 32'h2, "after both resets");
       apb_expect(ADDR_EVENTS, model.events, "after both resets");
     end
+
+    ageing_across_reset();
 
     // Each reset again in mid-traffic, then normal operation
     set_profile(0, 100, 100, 8, 40, 0, 0);

@@ -117,6 +117,24 @@ the run records) and passed, unless the column says otherwise.
      - None in the block, which cannot tell an old completion from a new one once its table has restarted. The specification requires ``core_rst_n`` to stay low until the back-end has finished or cancelled every earlier stripe.
      - run: ``+test=resets`` checks only that a completion whose tag is not in flight after a reset is dropped. The rule itself is the integrator's and no block-level test can check it.
 
+Open findings after the freeze
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - F1
+     - Two keys of one directory set sent alternately, each event to a different bucket, take 3.851 cycles per event in the workload run (3.957 in an earlier probe with another page pattern), not 2. The directory holds an event for one slot while another key of its set is in stages 3 or 4. The requirement asks for one event per two cycles across buckets. The specification states the rate without set conflicts, and the bench's across-bucket figure (1.957) uses one key per set, so neither shows it.
+     - medium
+     - None in this release. The RTL is frozen, and the hold keeps the directory write-back of one set in order. A forwarding path for a way of the same set from stages 3 and 4 would remove it. Traffic spread over sets keeps the stated rate, as the stress window shows at 0.50 events a cycle over four sets of four keys.
+     - ``+test=workload`` prints ``FIGURE same_set_cycles_per_event`` (two keys of one set in turn) without judging it. Open miss.
+
 Mutants that no port shows
 --------------------------
 

@@ -1074,6 +1074,19 @@ module flc_tb;
     cross_rate = real'(measure_last - measure_first) / real'(measure_count - 1);
     $display("FIGURE cross_bucket_cycles_per_event %0.3f", cross_rate);
     flush_and_wait();
+
+    // Two keys of one set in turn. The design holds an event while another key of its set is in
+    // stages 3 or 4, so this rate misses one event per two cycles (design review, F1). It is printed,
+    // not judged, and stays listed as an open miss.
+    measuring = 1;
+    measure_count = 0;
+    for (int index = 0; index < 256; index++)
+      void'(send_dirty({4'(6 + index % 2), 5'h0, 7'd3}, index / 2));
+    wait_events_taken();
+    measuring = 0;
+    $display("FIGURE same_set_cycles_per_event %0.3f",
+             real'(measure_last - measure_first) / real'(measure_count - 1));
+    flush_and_wait();
     set_ctrl(1, 0);
 
     // Busy phase for power: ramp, stress window, then the queued events

@@ -20,11 +20,14 @@ FLC_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(F
 FLC_FLOW := flow/settings.tcl flow/load.tcl flow/checks.tcl flow/macro_plan.tcl $(wildcard flow/scan_*.tcl)
 
 # Synthesis
+# The file list is rewritten only when it changes, so a change to the bench's part of the design file
+# does not synthesize again.
 $(FLC_BUILD)/rtl.f: $(STAMP_DIR)/design.sha
 	@mkdir -p $(@D)
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(FLC_DESIGN)"))["files"]))' > $@
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(FLC_DESIGN)"))["files"]))' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-STAMP_INPUTS_synth = $(FLC_DESIGN) $(FLC_RTL) constraints/func.sdc tools/synth.tcl
+STAMP_INPUTS_synth = $(FLC_RTL) constraints/func.sdc tools/synth.tcl
 $(FLC_BUILD)/synth/flc.v: $(FLC_BUILD)/rtl.f $(STAMP_DIR)/synth.sha
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $(FLC_BUILD)/rtl.f constraints/func.sdc $(FLC_BUILD)/synth > $(FLC_BUILD)/synth/synth.log 2>&1 \
@@ -172,6 +175,35 @@ $(FLC_BUILD)/10_final.stagger_%.txt: $(FLC_BUILD)/10_final.odb scripts/scan_stag
 	    SCAN_SDC=constraints/shift.sdc SCAN_SPEF=$(FLC_BUILD)/10_final.spef \
 	    $(OPENROAD) -exit scripts/scan_stagger.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@tail -2 $@
+
+# Hand-off views, each session reading the final layout (flow/views.tcl)
+# OpenROAD extracts the parasitics from the DEF, because sign-off's extraction is OpenROAD's and the layout
+# tool's own gave 17% more wire capacitance. The views' SDC and Liberty are timed on that SPEF.
+FLC_VIEWS ?= $(FLC_BUILD)/views
+FLC_VIEW_LIBERTY = $(foreach mode,func shift capture,$(foreach corner,ss ff,$(FLC_VIEWS)/flc_$(mode)_$(corner).lib))
+FLC_VIEW_SDC = $(foreach mode,$(FLC_MODES),$(FLC_VIEWS)/flc.$(mode).sdc)
+FLC_VIEW_RUN = FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_VIEWS=$(abspath $(FLC_VIEWS))
+STAMP_INPUTS_views = flow/views.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
+
+$(FLC_VIEWS)/flc.spef: $(FLC_BUILD)/10_final.odb $(STAMP_DIR)/views.sha
+	@mkdir -p $(FLC_VIEWS)/work
+	$(FLC_VIEW_RUN) FLC_VIEW=spef $(OPENROAD) -exit flow/views.tcl > $(FLC_VIEWS)/work/spef.log 2>&1 \
+	    || { tail -30 $(FLC_VIEWS)/work/spef.log; exit 1; }
+
+$(FLC_VIEWS)/flc.%.sdc: $(FLC_VIEWS)/flc.spef
+	$(FLC_VIEW_RUN) FLC_VIEW=sdc FLC_VIEW_MODE=$* $(LAYPNR) -exit flow/views.tcl > $(FLC_VIEWS)/work/sdc_$*.log 2>&1 \
+	    || { tail -30 $(FLC_VIEWS)/work/sdc_$*.log; exit 1; }
+
+# Liberty, one session a mode and corner: flc_MODE_CORNER.lib
+$(FLC_VIEWS)/flc_%.lib: $(FLC_VIEW_SDC)
+	$(FLC_VIEW_RUN) FLC_VIEW=liberty FLC_VIEW_MODE=$(word 1,$(subst _, ,$*)) FLC_VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    $(LAYPNR) -exit flow/views.tcl > $(FLC_VIEWS)/work/liberty_$*.log 2>&1 || { tail -30 $(FLC_VIEWS)/work/liberty_$*.log; exit 1; }
+
+$(FLC_VIEWS)/flc.lef: $(FLC_BUILD)/10_final.odb $(STAMP_DIR)/views.sha scripts/lef_supply_pins.py scripts/bump_sources.py
+	@mkdir -p $(FLC_VIEWS)/work
+	$(FLC_VIEW_RUN) FLC_VIEW=lef $(LAYPNR) -exit flow/views.tcl > $(FLC_VIEWS)/work/lef.log 2>&1 \
+	    || { tail -30 $(FLC_VIEWS)/work/lef.log; exit 1; }
+	$(PYTHON) scripts/lef_supply_pins.py $(FLC_VIEWS)/work/flc.lef $@
 
 .PHONY: cts global-route detail-route eco handoff
 cts: $(FLC_BUILD)/6_cts.odb

@@ -28,6 +28,7 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make bench     testbench runs on the RTL"
 	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off and the own checks"
+	@echo "make views     hand-off views in build/flc/views; make views-check reads them back"
 
 # Content stamps
 # A stamp holds the hash of a stage's source files and is rewritten only when
@@ -120,11 +121,35 @@ signoff: handoff $(POWER_LIB)/fakeram_256x128.lib
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/flc || status=1; \
 	$(SIGNOFF) run signoff/flc_shift.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/flc-shift || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) views-check || status=1; \
 	exit $$status
 
-# Hand-off views and the pin order for both neighbours
-.PHONY: views pin-order
-views: handoff
+# Hand-off views in build/flc/views, and their read-back against a sign-off run of the same layout
+.PHONY: views views-check pin-order
+STA ?= sta
+VIEWS_SIGNOFF ?= build/signoff/flc/report.json
+views: $(FLC_VIEWS)/flc.gds $(FLC_VIEWS)/flc.lef $(FLC_VIEW_LIBERTY) $(FLC_VIEWS)/flc.v $(FLC_VIEWS)/flc.pg.v \
+    $(FLC_VIEWS)/flc.spef $(FLC_VIEW_SDC) $(FLC_VIEWS)/flc.scan
+
+$(FLC_VIEWS)/flc.gds: $(FLC_BUILD)/10_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(FLC_VIEWS)/flc.v $(FLC_VIEWS)/flc.pg.v: $(FLC_VIEWS)/flc.%: $(FLC_BUILD)/10_final.odb
+	@mkdir -p $(@D)
+	cp $(FLC_BUILD)/10_final.$* $@
+
+# Scan chains traced in the final netlist, and the table of chains for the integration notes
+$(FLC_VIEWS)/flc.scan: $(FLC_BUILD)/10_final.odb scripts/scan_description.py constraints/shift.sdc constraints/capture.sdc \
+    constraints/bist.sdc
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_description.py --netlist $(FLC_BUILD)/10_final.v --chains $(FLC_BUILD)/scan_chains.txt \
+	    --sdc constraints/shift.sdc --sdc constraints/capture.sdc --sdc constraints/bist.sdc \
+	    --out $@ --table $(FLC_VIEWS)/flc_scan_chains.rst
+
+views-check: views
+	$(PYTHON) scripts/check_views.py --views $(FLC_VIEWS) --def $(FLC_BUILD)/10_final.def --pin-order doc/pin_order \
+	    --signoff $(VIEWS_SIGNOFF) --platform $(FLC_PLATFORM) --workdir $(FLC_VIEWS)/work/check \
+	    --sta $(STA) --openroad $(OPENROAD) 2>&1 | tee $(FLC_VIEWS)/work/check.log
 
 pin-order: $(FLC_BUILD)/1_floorplan.odb
 	@mkdir -p doc/pin_order

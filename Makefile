@@ -114,6 +114,48 @@ own-floorplan:
 	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_CHECK_DB=$(abspath $(FLC_BUILD))/5_detail_place.odb \
 	    $(LAYOUT_TOOL) -exit scripts/check_floorplan.tcl 2>&1 | tee $(OWN)/floorplan.log
 
+# Reports and pictures of the final layout
+LAYOUT_REPORTS ?= build/reports
+KIT_LIBERTY_FF = $(subst _SS_,_FF_,$(KIT_LIBERTY_SS))
+.PHONY: reports pictures sram-clocks ir-maps unit-cells
+reports: pictures sram-clocks ir-maps unit-cells
+$(LAYOUT_REPORTS):
+	mkdir -p $@
+
+# Floorplan with cells by unit, signal wiring, and routing use per tile
+pictures: $(LAYOUT_REPORTS)/floorplan.png $(LAYOUT_REPORTS)/routed.png $(LAYOUT_REPORTS)/routing_use.png
+$(LAYOUT_REPORTS)/floorplan.png: $(FLC_BUILD)/10_final.odb scripts/layout_pictures.py | $(LAYOUT_REPORTS)
+	$(PYTHON) scripts/layout_pictures.py floorplan $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
+	    --netlist $(FLC_BUILD)/10_final.v --title "flc floorplan: final layout" --output $@
+$(LAYOUT_REPORTS)/routed.png: $(FLC_BUILD)/10_final.odb scripts/layout_pictures.py | $(LAYOUT_REPORTS)
+	$(PYTHON) scripts/layout_pictures.py routed $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
+	    --title "flc signal wiring: final layout" --output $@
+$(LAYOUT_REPORTS)/routing_use.png: $(FLC_BUILD)/10_final.odb scripts/layout_pictures.py | $(LAYOUT_REPORTS)
+	$(PYTHON) scripts/layout_pictures.py congestion $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
+	    --layers M2 M3 M4 M5 M6 M7 --report $(FLC_BUILD)/7_global_route.congestion.rpt \
+	    --title "flc routing use: final layout" --output $@
+
+# SRAM clock arrivals against their flops, and slack at the SRAMs, one corner a run (SS or FF)
+sram-clocks: $(LAYOUT_REPORTS)/sram_clock_SS.txt $(LAYOUT_REPORTS)/sram_clock_FF.txt
+$(LAYOUT_REPORTS)/sram_clock_%.txt: $(FLC_BUILD)/10_final.odb scripts/sram_clock_report.tcl constraints/func.sdc | $(LAYOUT_REPORTS)
+	SRAM_CORNER=$* SRAM_LEF="$(KIT_LEF)" SRAM_LIBERTY="$(KIT_LIBERTY_$*)" SRAM_DEF=$(FLC_BUILD)/10_final.def \
+	    SRAM_SPEF=$(FLC_BUILD)/10_final.spef SRAM_SDC=constraints/func.sdc \
+	    $(OPENROAD) -threads 4 -exit scripts/sram_clock_report.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@sed -n '/^sram_clock_report: corner/,/^sram_clock_report: worst paths/p' $@
+
+# Static drop maps from the sign-off runs of both workloads
+ir-maps: | $(LAYOUT_REPORTS)
+	$(PYTHON) scripts/ir_map.py build/signoff/flc --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
+	    --sources signoff/flc_power.toml --limits signoff/flc.limits.toml \
+	    --output $(LAYOUT_REPORTS)/ir_func_{rail}.png | tee $(LAYOUT_REPORTS)/ir_func.txt
+	$(PYTHON) scripts/ir_map.py build/signoff/flc-shift --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
+	    --sources signoff/flc_power.toml --limits signoff/flc.limits.toml \
+	    --output $(LAYOUT_REPORTS)/ir_shift_{rail}.png | tee $(LAYOUT_REPORTS)/ir_shift.txt
+
+# Cells of each unit in the final netlist
+unit-cells: | $(LAYOUT_REPORTS)
+	$(PYTHON) scripts/unit_cells.py $(FINAL_NETLIST) | tee $(LAYOUT_REPORTS)/unit_cells.txt
+
 # Whole sign-off from a clean build: every stage to GDS, the command on both workloads, and the own checks.
 # Every part runs, and the target fails at the end if any part failed.
 signoff: handoff $(POWER_LIB)/fakeram_256x128.lib
@@ -122,6 +164,7 @@ signoff: handoff $(POWER_LIB)/fakeram_256x128.lib
 	$(SIGNOFF) run signoff/flc_shift.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/flc-shift || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views-check || status=1; \
+	$(MAKE) -k reports || status=1; \
 	exit $$status
 
 # Hand-off views in build/flc/views, and their read-back against a sign-off run of the same layout

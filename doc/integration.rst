@@ -129,6 +129,93 @@ and BIST. It must do the following.
   ``mbist_fail``, and then lower ``mbist_en``, which clears both and restarts
   normal operation with every bucket empty.
 
+The mode pins and clocks of each mode are below. Every pin not listed for a
+mode is free in it, and a clock not listed is stopped (held low).
+
+.. list-table:: Mode pins
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - Clocks running
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``core_clk``, ``apb_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - ``shift_clk0`` to ``shift_clk3``
+   * - ``capture``
+     - 1
+     - 0
+     - 0
+     - ``core_clk`` (the APB flops run on it too)
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - ``core_clk``, ``apb_clk``
+
+A scan test goes through the modes in this order. The tester stops
+``core_clk`` and ``apb_clk``, raises ``test_mode`` and then ``scan_en``, and
+starts the shift clocks to load the chains. It stops the shift clocks, lowers
+``scan_en``, and gives the capture pulses on ``core_clk``. It then stops
+``core_clk``, raises ``scan_en`` again and shifts the response out while the
+next pattern goes in. At the end it stops the shift clocks, lowers
+``scan_en`` and then ``test_mode``, restarts the functional clocks and applies
+both resets, because scan leaves every flop with pattern data. The testbench
+leaves 20 ns between a clock stopping and a mode pin moving, and 5 ns between
+a mode pin moving and the next clock edge.
+
+The 32 chains are below. Every scan flop is an SDFH with only an inverted
+output, so each stage inverts, and the output of a chain of odd length is the
+complement of its input. The scan description in the hand-off views gives
+every flop of every chain in order.
+
+.. Table written by scripts/scan_description.py from the final netlist of run 07
+
+===============  ================  ==============  ======
+Scan in          Scan out          Shift clock     Length
+===============  ================  ==============  ======
+``scan_in[0]``   ``scan_out[0]``   ``shift_clk0``  508
+``scan_in[1]``   ``scan_out[1]``   ``shift_clk0``  509
+``scan_in[2]``   ``scan_out[2]``   ``shift_clk0``  508
+``scan_in[3]``   ``scan_out[3]``   ``shift_clk0``  509
+``scan_in[4]``   ``scan_out[4]``   ``shift_clk0``  508
+``scan_in[5]``   ``scan_out[5]``   ``shift_clk0``  509
+``scan_in[6]``   ``scan_out[6]``   ``shift_clk0``  508
+``scan_in[7]``   ``scan_out[7]``   ``shift_clk0``  509
+``scan_in[8]``   ``scan_out[8]``   ``shift_clk1``  508
+``scan_in[9]``   ``scan_out[9]``   ``shift_clk1``  509
+``scan_in[10]``  ``scan_out[10]``  ``shift_clk1``  508
+``scan_in[11]``  ``scan_out[11]``  ``shift_clk1``  509
+``scan_in[12]``  ``scan_out[12]``  ``shift_clk1``  508
+``scan_in[13]``  ``scan_out[13]``  ``shift_clk1``  509
+``scan_in[14]``  ``scan_out[14]``  ``shift_clk1``  508
+``scan_in[15]``  ``scan_out[15]``  ``shift_clk1``  509
+``scan_in[16]``  ``scan_out[16]``  ``shift_clk2``  508
+``scan_in[17]``  ``scan_out[17]``  ``shift_clk2``  509
+``scan_in[18]``  ``scan_out[18]``  ``shift_clk2``  508
+``scan_in[19]``  ``scan_out[19]``  ``shift_clk2``  509
+``scan_in[20]``  ``scan_out[20]``  ``shift_clk2``  508
+``scan_in[21]``  ``scan_out[21]``  ``shift_clk2``  509
+``scan_in[22]``  ``scan_out[22]``  ``shift_clk2``  508
+``scan_in[23]``  ``scan_out[23]``  ``shift_clk2``  509
+``scan_in[24]``  ``scan_out[24]``  ``shift_clk3``  508
+``scan_in[25]``  ``scan_out[25]``  ``shift_clk3``  509
+``scan_in[26]``  ``scan_out[26]``  ``shift_clk3``  508
+``scan_in[27]``  ``scan_out[27]``  ``shift_clk3``  509
+``scan_in[28]``  ``scan_out[28]``  ``shift_clk3``  509
+``scan_in[29]``  ``scan_out[29]``  ``shift_clk3``  508
+``scan_in[30]``  ``scan_out[30]``  ``shift_clk3``  509
+``scan_in[31]``  ``scan_out[31]``  ``shift_clk3``  509
+===============  ================  ==============  ======
+
 Pins
 ----
 
@@ -159,31 +246,48 @@ them from the build.
 Hand-off views
 --------------
 
+``make views`` builds every view into ``build/flc/views`` from the final
+layout, and ``make views-check`` reads each one back in a fresh session
+(run 07 gives the results).
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - routed layout of the block, merged with the kit's cell layouts
-   * - LEF
-     - outline, pins on the edges above, obstructions on M1 to M7, supply pins on M9
-   * - Liberty
-     - block timing at SS and FF, written from the functional mode's constraints
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - one file per mode (``func``, ``shift``, ``capture``, ``bist``)
-   * - scan description
-     - 32 chains with their shift clock, length and flop order
-   * - IR results
-     - static drop per rail for the functional and the shift workload, with the power each was run at
+   * - File
+     - View
+     - Notes
+   * - ``flc.gds``
+     - GDS
+     - routed layout merged with the kit's cell layouts. The SRAM cells are empty, because the kit has no SRAM layout, so the chip's GDS must take them from the memory supplier
+   * - ``flc.lef``
+     - LEF abstract
+     - outline of the die (273.24 x 183.60 um), signal pins on the edges and layers of the pin order, obstructions on every metal, and VDD and VSS pins on M9 under each of the block's bump pads (20 um pads, below)
+   * - ``flc_func_ss.lib``, ``flc_func_ff.lib``
+     - Liberty, functional mode
+     - every functional port against ``core_clk`` or ``apb_clk``
+   * - ``flc_shift_ss.lib``, ``flc_shift_ff.lib``
+     - Liberty, shift mode
+     - each ``scan_in`` and ``scan_out`` bit against its own shift clock. A Liberty arc cannot hold a clock phase, so the top must define the four shift clocks with the 1.25 ns stagger, as ``flc.shift.sdc`` does
+   * - ``flc_capture_ss.lib``, ``flc_capture_ff.lib``
+     - Liberty, capture mode
+     - the ports against ``core_clk`` with ``test_mode`` high
+   * - ``flc.v``, ``flc.pg.v``
+     - netlist
+     - final netlist without and with supply pins. Both hold the fill and tap cells
+   * - ``flc.spef``
+     - SPEF
+     - parasitics of the final layout, extracted with the kit's extraction rules, which hold one model and no corners. Sign-off uses the same parasitics at SS, TT and FF
+   * - ``flc.func.sdc``, ``flc.shift.sdc``, ``flc.capture.sdc``, ``flc.bist.sdc``
+     - SDC
+     - one self-contained file per mode, which sources no helper, without driving cells. The shift file holds the scan enable of the 119 clock gates at 0, because OpenSTA passes no clock edge through the kit's gate with that pin high, and the gates are transparent in shift
+   * - ``flc.scan``
+     - scan description
+     - per chain the ports, shift clock, length, inversion and every flop in order, and the held pins and clocks of the shift, capture and BIST modes
 
-The SRAM macros have typical-only timing views, so every timing figure and
-view that rests on them is an estimate. ``make views`` builds these views
-under ``build/flc`` (``10_final.gds``, ``10_final.lef``, ``10_final_ss.lib``,
-``10_final_ff.lib``, ``10_final.v``, ``10_final.spef``, ``10_final.<mode>.sdc``,
-``scan_chains.txt``); run 05 built them. The IR results are in the sign-off
-report of the functional workload and in the own shift IR check.
+Every Liberty view leaves out clock uncertainty, paths inside the block,
+path exceptions, the arcs of ports held by case analysis, and unread inputs.
+Its setup and hold arcs carry the constraints' derates, and its clock to
+output arcs none. There is no BIST view. The SRAM macros have typical-only
+timing views, so every timing figure and view that rests on them is an
+estimate.
+

@@ -117,8 +117,8 @@ own-floorplan:
 # Reports and pictures of the final layout
 LAYOUT_REPORTS ?= build/reports
 KIT_LIBERTY_FF = $(subst _SS_,_FF_,$(KIT_LIBERTY_SS))
-.PHONY: reports pictures sram-clocks ir-maps unit-cells
-reports: pictures sram-clocks ir-maps unit-cells
+.PHONY: reports pictures sram-clocks ir-maps unit-cells access-count
+reports: pictures sram-clocks ir-maps unit-cells access-count
 $(LAYOUT_REPORTS):
 	mkdir -p $@
 
@@ -151,6 +151,10 @@ ir-maps: | $(LAYOUT_REPORTS)
 	$(PYTHON) scripts/ir_map.py build/signoff/flc-shift --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
 	    --sources signoff/flc_power.toml --limits signoff/flc.limits.toml \
 	    --output $(LAYOUT_REPORTS)/ir_shift_{rail}.png | tee $(LAYOUT_REPORTS)/ir_shift.txt
+
+# Accesses of each SRAM and transfers per cycle in the workload run's stress window, on the RTL
+access-count: | $(LAYOUT_REPORTS)
+	$(PYTHON) scripts/access_count.py --workdir $(abspath $(LAYOUT_REPORTS))/access_count | tee $(LAYOUT_REPORTS)/access_count.txt
 
 # Cells of each unit in the final netlist
 unit-cells: | $(LAYOUT_REPORTS)

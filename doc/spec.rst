@@ -531,6 +531,13 @@ about 60 ps ahead of the flops. This eases hold at its 50 ps hold inputs and
 gives its read path 60 ps back. Its input paths lose the same 60 ps, which the
 registers beside it cover.
 
+The tree builder did not reach that aim on the final layout. At SS only the
+low in-flight SRAM is clocked about 60 ps ahead of its group (63.5 ps), the
+high one and the directory 42 to 46 ps ahead, and the bucket SRAMs from 34 ps
+ahead to 39 ps behind their group's mean (run 07, ``make sram-clocks``). No
+path needs the lead: the worst slack into an SRAM is +91 ps for setup at SS and
++28 ps for hold at FF, so we left the tree as it is.
+
 Every sink under a group's multiplexers, core, APB and gated branches alike,
 is balanced to one insertion delay, the four groups are balanced to each other
 for the functional modes, and each shift clock pin lies next to its group's
@@ -696,6 +703,18 @@ and reconciliation busy. The shift workload toggles every flop at 200 MHz with
 random fill and the memories idle. Its total is below the functional one, but
 by our estimate about three quarters of the flops sit in the key match, so its
 drop gathers there.
+
+Measured in run 07, the functional stress window draws 31.1 mW against the
+estimate of about 50 mW. The SRAMs take 10.1 mW, not 20, because the window
+accesses each bucket macro in about half of the cycles (0.49 accesses a
+cycle, since one row access a cycle is shared by the two groups), each
+in-flight macro about once in 18 cycles (once a stripe and once a notice
+walk), and only the directory every cycle. Clock, flops and logic take 21 mW
+against an estimate of 30 (clock tree 5.1 mW, flops 8.8 mW, logic 7.1 mW).
+The drop at that power is 1.56% on VDD and 1.43% on VSS, under the 2.4%
+limit. Scaled to the estimate of 50 mW it would be about 2.5%, just over the
+limit, so the margin rests on the measured power and its SRAM views. The
+shift workload draws 11.6 mW with 0.78% on VDD and 1.08% on VSS.
 
 Budgets
 -------

@@ -10,7 +10,9 @@ fix below.
 
 The last column names the tests and runs that cover each row. Those marked
 "run" were run on the RTL of commit 49cccbd or on the layout of run 05 (see
-the run records) and passed, unless the column says otherwise.
+the run records) and passed, unless the column says otherwise. The bench runs
+were repeated in the release run 08 (commit 8ede64c) on the RTL, the
+synthesized and the final netlist, and passed.
 
 .. list-table::
    :header-rows: 1

@@ -177,7 +177,7 @@ output, so each stage inverts, and the output of a chain of odd length is the
 complement of its input. The scan description in the hand-off views gives
 every flop of every chain in order.
 
-.. Table written by scripts/scan_description.py from the final netlist of run 07
+.. Table written by scripts/scan_description.py from the final netlist of runs 07 and 08
 
 ===============  ================  ==============  ======
 Scan in          Scan out          Shift clock     Length
@@ -243,12 +243,108 @@ for the flash back-end and ``doc/pin_order/south.txt`` for the APB master, the
 clock and reset sources and the test controller. ``make pin-order`` copies
 them from the build.
 
+Supply, bumps and IR drop
+-------------------------
+
+The block takes 20 bumps on a 50 um grid from the die's lower left corner,
+the first row and column 25 um in, alternating VDD and VSS. Each bump lands on
+a 20 um pad of the block's M9 straps, which the LEF gives as the block's
+supply pins.
+
+.. list-table:: Bump map (bump centres in um)
+   :header-rows: 1
+
+   * - y \ x
+     - 25
+     - 75
+     - 125
+     - 175
+     - 225
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+Sign-off feeds each rail at points spread over its own bumps' pads and
+reports the static drop from those points to every cell. The requirement is
+under 3% at 1.25 times each workload's power, and the drop in a resistive
+grid is linear in current, so the table scales each figure by 1.25. Both
+workloads rest on the SRAMs' run-time power views, so the figures are
+estimates. The chip's own share (package, bumps and chip grid) comes on top.
+
+.. list-table:: Static IR drop (run 08)
+   :header-rows: 1
+
+   * - Workload
+     - Window
+     - Power
+     - Rail
+     - Worst drop
+     - Where (um)
+     - At 1.25 times the power
+   * - functional stress
+     - 6,761 to 26,777 ns of the workload run (18,000 cycles)
+     - 31.1 mW
+     - VDD
+     - 10.9 mV, 1.56%
+     - (20.6, 85.6), beside the directory SRAM
+     - 1.95%
+   * -
+     -
+     -
+     - VSS
+     - 10.0 mV, 1.43%
+     - (40.6, 92.3)
+     - 1.79%
+   * - shift with random fill
+     - 196 to 25,197 ns of the shift run (25.0 us at 200 MHz)
+     - 11.6 mW
+     - VDD
+     - 5.5 mV, 0.78%
+     - (253.0, 56.4), east edge
+     - 0.98%
+   * -
+     -
+     -
+     - VSS
+     - 7.6 mV, 1.08%
+     - (244.3, 11.3), south-east corner
+     - 1.36%
+
+The drop maps of both workloads are in ``runs/`` (``ir_func_VDD.png``,
+``ir_func_VSS.png``, ``ir_shift_VDD.png``, ``ir_shift_VSS.png``), drawn by
+``make ir-maps`` from the sign-off runs.
+
 Hand-off views
 --------------
 
 ``make views`` builds every view into ``build/flc/views`` from the final
-layout, and ``make views-check`` reads each one back in a fresh session
-(run 07 gives the results).
+layout, and ``make views-check`` reads each one back in a fresh session.
+In run 08 every view read back: the LEF and each Liberty against the
+netlist's 521 signal ports, the SPEF against the netlist, the GDS in KLayout
+(top cell ``flc``, 196 cells, 44 layers), and each mode's SDC with the
+netlist and SPEF in a fresh timing session, within 0.74 ps of sign-off's
+worst setup and hold slack at SS and FF.
 
 .. list-table::
    :header-rows: 1

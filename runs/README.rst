@@ -72,6 +72,25 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0
      - 12,328 (cells), 50,167 die
+   * - 07 fresh clone, stress window
+     - d03c0e6, from a fresh clone
+     - sign-off: FAIL on record only (figures moved from run 06's)
+     - +21.3 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 12,328 (cells), 50,167 die
+   * - 08 release 1.0
+     - 8ede64c, from a fresh clone
+     - sign-off: SIGNOFF PASS for flc (29 passed), make signoff exit 0 in 80 minutes
+     - +21.3 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 0
+     - 0
+     - 12,328 (cells), 50,167 die
 
 Records: ``01_first_synthesis.rst``, ``02_trial_placement.rst``, ``03_first_full_pass.rst``
-(runs 03 to 05). ``signoff.csv`` holds the figures of the last recorded sign-off.
+(runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08). Pictures of run 08: ``layout.png``
+(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. ``signoff.csv`` holds the figures of the last recorded sign-off.

@@ -134,8 +134,11 @@ $(FLC_BUILD)/8_detail_route.odb: $(FLC_BUILD)/7_global_route.odb $(STAMP_DIR)/8_
 $(FLC_BUILD)/9_eco.odb: $(FLC_BUILD)/8_detail_route.odb $(STAMP_DIR)/9_eco.sha
 
 # Final database, netlists, SPEF, SDC by mode and LEF abstract
-$(FLC_BUILD)/10_final.odb: $(FLC_BUILD)/9_eco.odb $(STAMP_DIR)/10_final.sha
-	FLC_RESULTS=$(abspath $(FLC_BUILD)) $(LAYPNR) -exit flow/finish.tcl > $(FLC_BUILD)/10_final.log 2>&1 \
+# FLC_FINAL_FROM names the stage that the final database is written from: the release's timing ECO, or the
+# functional ECO of release 1.1 in its own build folder.
+FLC_FINAL_FROM ?= 9_eco
+$(FLC_BUILD)/10_final.odb: $(FLC_BUILD)/$(FLC_FINAL_FROM).odb $(STAMP_DIR)/10_final.sha
+	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_FINAL_FROM=$(FLC_FINAL_FROM) $(LAYPNR) -exit flow/finish.tcl > $(FLC_BUILD)/10_final.log 2>&1 \
 	    || { tail -30 $(FLC_BUILD)/10_final.log; exit 1; }
 
 # Liberty views, one session a corner
@@ -212,3 +215,34 @@ detail-route: $(FLC_BUILD)/8_detail_route.odb
 eco: $(FLC_BUILD)/9_eco.odb
 handoff: $(FLC_BUILD)/10_final.gds $(FLC_BUILD)/10_final_ss.lib $(FLC_BUILD)/10_final_ff.lib $(FLC_BUILD)/flc.png \
     $(FLC_BUILD)/10_final.stagger_SS.txt $(FLC_BUILD)/10_final.stagger_FF.txt
+
+# Release 1.1: functional ECO of the release database (eco/)
+# The patched copy is synthesized as the release was, the patch is found and proved on the synthesized
+# netlists, and the layout stage applies it to the release's final database.
+ECO_BUILD ?= build/eco
+RELEASE_BUILD = build/flc
+ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/tb_resets.patch
+STAMP_INPUTS_eco_sources = $(ECO_PATCHES) scripts/eco_sources.py $(FLC_DESIGN) $(FLC_RTL) $(wildcard tb/*.sv models/*.sv tests/*.sv)
+STAMP_INPUTS_eco_synth = $(ECO_PATCHES) $(FLC_RTL) constraints/func.sdc tools/synth.tcl
+STAMP_INPUTS_eco_patch = tools/eco_patch.sh scripts/eco_cones.py
+STAMP_INPUTS_eco_layout = flow/eco_functional.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
+
+$(ECO_BUILD)/src/design.json: $(STAMP_DIR)/eco_sources.sha
+	$(PYTHON) scripts/eco_sources.py --out $(ECO_BUILD)/src $(addprefix --patch ,$(ECO_PATCHES))
+
+$(ECO_BUILD)/resynth/flc.v: $(ECO_BUILD)/src/design.json $(STAMP_DIR)/eco_synth.sha
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO_BUILD)/src/design.json"))["files"]))' > $(ECO_BUILD)/eco_rtl.f
+	$(GATESYN) tools/synth.tcl $(ECO_BUILD)/eco_rtl.f constraints/func.sdc $(ECO_BUILD)/resynth > $(ECO_BUILD)/resynth/synth.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/resynth/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(ECO_BUILD)/resynth/synth.log
+
+$(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/resynth/flc.v $(RELEASE_BUILD)/synth/flc.v $(RELEASE_BUILD)/10_final.odb $(STAMP_DIR)/eco_patch.sha
+	tools/eco_patch.sh $(RELEASE_BUILD)/synth/flc.v $(ECO_BUILD)/resynth/flc.v $(RELEASE_BUILD)/10_final.v $(ECO_BUILD)/patch \
+	    > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
+	@grep -E 'endpoints changed|cells to add|eco_patch' $(ECO_BUILD)/patch.log | tail -3
+
+$(ECO_BUILD)/11_eco.odb: $(ECO_BUILD)/patch/patch.tcl $(RELEASE_BUILD)/10_final.odb $(STAMP_DIR)/eco_layout.sha
+	FLC_RESULTS=$(abspath $(RELEASE_BUILD)) FLC_ECO_RESULTS=$(abspath $(ECO_BUILD)) $(LAYPNR) -exit flow/eco_functional.tcl \
+	    > $(ECO_BUILD)/11_eco.log 2>&1 || { tail -30 $(ECO_BUILD)/11_eco.log; exit 1; }
+	@grep -E '^eco:|^(before|after):' $(ECO_BUILD)/11_eco.log

@@ -135,7 +135,66 @@ Open findings after the freeze
      - Two keys of one directory set sent alternately, each event to a different bucket, take 3.851 cycles per event in the workload run (3.957 in an earlier probe with another page pattern), not 2. The directory holds an event for one slot while another key of its set is in stages 3 or 4. The requirement asks for one event per two cycles across buckets. The specification states the rate without set conflicts, and the bench's across-bucket figure (1.957) uses one key per set, so neither shows it.
      - medium
      - None in this release. The RTL is frozen, and the hold keeps the directory write-back of one set in order. A forwarding path for a way of the same set from stages 3 and 4 would remove it. Traffic spread over sets keeps the stated rate, as the stress window shows at 0.50 events a cycle over four sets of four keys.
-     - ``+test=workload`` prints ``FIGURE same_set_cycles_per_event`` (two keys of one set in turn) without judging it. Open miss.
+     - ``+test=workload`` prints ``FIGURE same_set_cycles_per_event`` (two keys of one set in turn) without judging it. Open miss in release 1.0, closed in release 1.1 (below).
+
+Release 1.1: the way bypass
+---------------------------
+
+Release 1.1 removes F1 with the way bypass of the change plan for release 1.1.
+The plan was reviewed by a reviewer who had no part in it and read only the
+specification, the interface and the plan. The table gives each finding with
+what was done. Findings 1 to 3 came from the plan's wording, which left out
+rules that the RTL patch has; the plan now states them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - E1
+     - A full set (K1 to K4), dirty K1 then a new key T of the set. T is kept in stage 2 in cycle c+1, and an event entering stage 1 in the odd cycle c+2 would overwrite T, be lost, or read its row in an even cycle.
+     - high
+     - Nothing enters in c+2: a read entry needs an empty stage 2, and stage 2 still holds T, because the keep drives stage 2's valid flop in c+1. An entry of T's own key is blocked from the early term in both cycles. The plan states this now.
+     - ``model/flc_pipeline.m`` (bypass runs, cover "event kept for a slot"), ``+test=cases`` (full set with a new key that must evict while another key is in the pipeline)
+   * - E2
+     - An ageing or flush operation of the set entering while T is kept, and T evicting the due way that the operation frees, so the bucket is issued twice.
+     - high
+     - An operation needs an empty stage 2, so none enters while T is kept. An operation at stage 4 or 5 holds its way in the bypass like an event, since its key is the bucket's own, so T is kept and then takes the freed way. The plan states this now.
+     - ``+test=cases`` (ageing and flush sweeps, both outcomes seen), ``model/flc_pipeline.m`` (run with an ageing operation)
+   * - E3
+     - K1a, K1b, then T of the same full set: the keep condition lapses in the odd cycle after T is kept, and T's row read lands in an even cycle with K1b's pending write.
+     - medium
+     - The keep has a parity term: an event of a new key in stage 2 in an odd cycle stays. The plan states this now.
+     - ``model/flc_pipeline.m`` (assertion "kept event still finds a way held", read and write never in one cycle)
+   * - E4
+     - Runs of one key in turn with another key of its set: the event of the same key right behind a lookup that sees a held way waits one cycle, which flips the run's parity, so runs of three take six cycles a run, as in release 1.0.
+     - low
+     - None. The requirement's rates are for runs of one event and for one long run, and both hold. The plan's claim is corrected.
+     - Not measured by the bench. Open.
+   * - E5
+     - The pipeline model had one key and no directory, so the bypass behind a constant there would check nothing. The bench's figure covered runs of one only.
+     - medium
+     - The pipeline model now has the directory with its sets, ways, slots, admission and the bypass, and runs with the bypass on and off. The bench has the directed cases above.
+     - ``make model`` (eleven runs, no counterexample, the bypass caught without its free mask), ``+test=cases``
+   * - E6
+     - The plan's timing table bounds the keep path by the stage 2 flops' slack, which it does not share.
+     - low
+     - The keep drives four flops only. Its slack is taken from the ECO layout.
+     - the ECO's timing reports and sign-off
+   * - E7
+     - (bench) Buckets of any sets that fill in consecutive slots hold the pipeline while the first descriptor goes out: 2.125 to 2.188 cycles per event if two to four keys fill together.
+     - low
+     - None. This is the descriptor stream, not the set, and happens with the keys in different sets too. The bench spreads the fills so that the patterns measure the set rule.
+     - Not judged. Open.
+   * - E8
+     - (bench) Release 1.0's ``+test=resets`` fails at 6 of 16 seeds: stale completions go on while ``CPL_DROPPED`` is read, and the expected value is taken before the read reaches the core.
+     - low
+     - A bench fault. Release 1.1's bench stops stale completions around the two counter checks. Release 1.0's locked bench stays as it is and passes at the seed that sign-off runs.
+     - ``+test=resets`` of release 1.1 at seeds 1 to 16 in Verilator and the simulator, with and without the ECO
 
 Mutants that no port shows
 --------------------------

@@ -1,12 +1,30 @@
--- Event pipeline of the flush coalescer and its in-flight store, one rule firing per core cycle
+-- Event pipeline of the flush coalescer, its bucket directory and its in-flight store, one rule firing
+-- per core cycle.
+--
+-- The sizes are far below the block's, and each run leaves something out. A set has at most two ways
+-- instead of four. A lookup finds at most one other key holding a way (stages 4 and 5 never hold two keys
+-- at once), so two ways give a held way beside a resident bucket, but the victim is never chosen among
+-- more than two. Buckets hold two records instead of 16 and a key has two pages. A run has at most four
+-- events, and at most three with three keys or with an ageing operation, so with three keys the held way
+-- is never one that its own event frees. At most three events lie between acceptance and insertion, where
+-- the block allows 16. Age stamps are not kept: the victim of an eviction and the way that an ageing
+-- operation takes are picked freely, which allows more than the block does. A flush takes its way in the
+-- same manner and is not modelled apart from ageing. The whole pipeline stops while a snapshot waits for
+-- its entry, where the block stops once stage 5 holds an event. Descriptors, BIST, the epoch and the
+-- per-set ageing summary are left out, and the back-end offers a completion in a step of its own between
+-- two cycles.
 
 const
   KEYS: 1;
+  SETS: 1;
+  WAYS: 1;
+  WAY_BYPASS: true;       -- release 1.1, false for release 1.0
   PAGES: 2;
   ENTRIES: 2;
   BUCKET_SIZE: 2;
   GENERATIONS: 4;
   EVENT_BUDGET: 4;
+  OP_BUDGET: 0;           -- ageing or flush operations
   OUTSTANDING_LIMIT: 3;   -- events between acceptance and insertion, scaled down from 16
   INTAKE_DEPTH: 2;
   REFLECT_AGE: 7;         -- a notice must reflect every event at least this many cycles old
@@ -15,6 +33,8 @@ const
 
 type
   Key: 0..KEYS-1;
+  SetIndex: 0..SETS-1;
+  Way: 0..WAYS-1;
   Page: 0..PAGES-1;
   Entry: 0..ENTRIES-1;
   Generation: 0..GENERATIONS-1;
@@ -27,8 +47,9 @@ type
   IntakeFill: 0..INTAKE_DEPTH;
   ShadowSlot: 0..OUTSTANDING_LIMIT-1;
   ShadowFill: 0..OUTSTANDING_LIMIT;
-  Stage: 1..5;
+  WorkStage: 3..5;
 
+  Op: enum { DIRTY, INVAL, AGE };
   RecordState: enum { NONE, STAYS_DIRTY, DROPPED };
   Action: enum { CLEAN, STAYS_DIRTY_ACTION, DROPPED_ACTION, REQUEUE };
 
@@ -49,10 +70,70 @@ type
     broadcast: boolean;
   end;
 
+  -- A bucket as the specification defines it, one per key
   Bucket: record
     count: Fill;
     pages: array [Slot] of Page;
-    youngest: Seq;
+  end;
+
+  -- Directory way and row. The key stands for the tag and the set.
+  WayField: record
+    valid: boolean;
+    key: Key;
+    count: Fill;
+  end;
+
+  DirRow: array [Way] of WayField;
+
+  -- Bucket store row, its records defined up to count
+  Row: record
+    count: Fill;
+    pages: array [Slot] of Page;
+  end;
+
+  Lookup: record
+    valid: boolean;
+    op: Op;
+    set: SetIndex;
+    key: Key;
+    seq: Seq;
+    forward: boolean;
+    absorb: boolean;
+    written: boolean;
+    snap_seq: SeqReg;
+    op_way: 0..WAYS;          -- WAYS when nothing is due
+    kept: boolean;            -- checker only
+  end;
+
+  Work: record
+    valid: boolean;
+    op: Op;
+    set: SetIndex;
+    key: Key;
+    seq: Seq;
+    way: Way;
+    noop: boolean;
+    read: boolean;
+    fresh: boolean;
+    issue: boolean;
+    snap_key: Key;
+    snap_count: Fill;
+    snap_seq: Seq;
+    count: Fill;
+    dir: DirRow;
+    row: Row;                 -- read in stage 3
+    forward: boolean;         -- stage 5
+    absorb: boolean;          -- stage 5
+    kept: boolean;            -- checker only
+  end;
+
+  Result: record
+    valid: boolean;
+    pending: boolean;
+    set: SetIndex;
+    way: Way;
+    dir: DirRow;
+    row: Row;
   end;
 
   Snapshot: record
@@ -118,8 +199,18 @@ var
   match_reg: SeqReg;
   outstanding: 0..OUTSTANDING_LIMIT;
 
-  -- bucket pipeline, stage 5 inserts
-  stage: array [Stage] of SeqReg;
+  -- bucket pipeline: stage 1 is the event queue's head, stage 5 inserts
+  slot_odd: boolean;
+  head: SeqReg;
+  s2: Lookup;
+  work: array [WorkStage] of Work;
+  last_seq: SeqReg;
+  ops_left: 0..OP_BUDGET;
+  dir: array [SetIndex] of DirRow;
+  set_valid: array [SetIndex] of boolean;
+  dir_rdata: DirRow;
+  rows: array [SetIndex] of array [Way] of Row;
+  result: Result;
   buckets: array [Key] of Bucket;
   applied_reg: SeqReg;
   snap: Snapshot;
@@ -289,6 +380,115 @@ begin
   undefine walk_key;
 end;
 
+-- Directory procedures
+
+function set_of(k: Key): SetIndex;
+begin
+  return k % SETS;
+end;
+
+procedure clear_way(var f: WayField);
+begin
+  f.valid := false;
+  undefine f.key;
+  undefine f.count;
+end;
+
+procedure clear_lookup(var l: Lookup);
+begin
+  l.valid := false;
+  undefine l.op;
+  undefine l.set;
+  undefine l.key;
+  undefine l.seq;
+  undefine l.forward;
+  undefine l.absorb;
+  undefine l.written;
+  undefine l.snap_seq;
+  undefine l.op_way;
+  undefine l.kept;
+end;
+
+procedure clear_work(var w: Work);
+begin
+  undefine w;
+  w.valid := false;
+end;
+
+-- The newest copy of a directory way and of a bucket row: the last result, else the SRAM
+function newest_way(s: SetIndex; w: Way): WayField;
+var f: WayField;
+begin
+  if result.valid & result.set = s then
+    return result.dir[w];
+  elsif set_valid[s] then
+    return dir[s][w];
+  end;
+  clear_way(f);
+  return f;
+end;
+
+function newest_row(s: SetIndex; w: Way): Row;
+begin
+  if result.valid & result.set = s & result.way = w then
+    return result.row;
+  end;
+  return rows[s][w];
+end;
+
+-- Checker: every valid way shows its key's bucket, with its count and records.
+function way_matches(s: SetIndex; w: Way): boolean;
+var f: WayField;
+var r: Row;
+begin
+  f := newest_way(s, w);
+  if !f.valid then
+    return true;
+  end;
+  if set_of(f.key) != s | f.count = 0 | buckets[f.key].count != f.count then
+    return false;
+  end;
+  r := newest_row(s, w);
+  if r.count != f.count then
+    return false;
+  end;
+  for i: Slot do
+    if i < f.count & r.pages[i] != buckets[f.key].pages[i] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- Checker: the number of valid ways of a set that show a key
+function ways_of(k: Key): 0..WAYS;
+var f: WayField;
+var n: 0..WAYS;
+begin
+  n := 0;
+  for w: Way do
+    f := newest_way(set_of(k), w);
+    if f.valid & f.key = k then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- Checker: two events of different keys in stages 3 to 5 never take one way.
+function one_owner(): boolean;
+begin
+  for i: WorkStage do
+    for j: WorkStage do
+      if i < j & work[i].valid & !work[i].noop & work[j].valid & !work[j].noop &
+         work[i].set = work[j].set & work[i].way = work[j].way & work[i].key != work[j].key then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 procedure reset_all();
 begin
   for i: IntakeSlot do
@@ -297,13 +497,28 @@ begin
   intake_count := 0;
   clear_seqreg(match_reg);
   outstanding := 0;
-  for s: Stage do
-    clear_seqreg(stage[s]);
+
+  -- The directory SRAM keeps its contents, which the cleared valid flags hide.
+  slot_odd := true;
+  clear_seqreg(head);
+  clear_lookup(s2);
+  for i: WorkStage do
+    clear_work(work[i]);
   end;
+  clear_seqreg(last_seq);
+  for s: SetIndex do
+    set_valid[s] := false;
+    for w: Way do
+      rows[s][w].count := 0;
+      undefine rows[s][w].pages;
+    end;
+  end;
+  undefine result;
+  result.valid := false;
+  result.pending := false;
   for k: Key do
     buckets[k].count := 0;
     undefine buckets[k].pages;
-    undefine buckets[k].youngest;
   end;
   clear_seqreg(applied_reg);
   clear_snapshot(snap);
@@ -340,8 +555,13 @@ end;
 
 startstate
 begin
+  for s: SetIndex do
+    undefine dir[s];
+  end;
+  undefine dir_rdata;
   reset_all();
   events_left := EVENT_BUDGET;
+  ops_left := OP_BUDGET;
   resets_left := RESET_BUDGET;
   repeats_left := REPEAT_BUDGET;
   for e: Entry do
@@ -352,26 +572,56 @@ begin
   clear_completion(cpl_port);
 end;
 
--- One core cycle. Every firing reads the registers of cycle t and writes those of cycle t+1, and the
--- pipeline registers hold only sequence numbers, whose content and age the event log keeps.
+-- A core reset. The back-end has finished or cancelled its stripes, but a completion that it was already
+-- offering stays on the port until it is taken.
+rule "core reset"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  reset_all();
+  for e: Entry do
+    at_backend[e] := false;
+  end;
+  if cpl_port.valid then
+    cpl_port.stale := true;
+  end;
+  last_completed_valid := false;
+  clear_completion(last_completed);
+endrule;
+
+-- One core cycle. Every firing reads the registers of cycle t and writes those of cycle t+1. Events are
+-- named by their sequence numbers, and the event log keeps their content and age.
 -- offer_inval and offer_dirty pick a page, or PAGES for no event.
--- cpl_pick is 0 for nothing, 1 + e for a pass of entry e, 1 + ENTRIES + e for a failure of entry e,
--- and 1 + 2 * ENTRIES for a repeat of the last completion.
+-- op_pick is 0 for no operation, 1 + w for an ageing operation that takes way w, and 1 + WAYS for one
+-- that finds nothing due. victim_pick is the victim of an eviction.
+-- The guard leaves out choices that change nothing, and tests the parameters before the state.
 ruleset offer_inval: 0..PAGES; offer_dirty: 0..PAGES; key_pick: Key; notice_ready: boolean;
-        cpl_pick: 0..2 * ENTRIES + 1; age_request: boolean; reset_request: boolean do
+        op_pick: 0..OP_BUDGET * (WAYS + 1); victim_pick: Way do
 rule "cycle"
-  (!reset_request | resets_left > 0) &
-  (cpl_pick = 0 | !cpl_port.valid) &
-  (cpl_pick = 0 | cpl_pick > 2 * ENTRIES | at_backend[(cpl_pick - 1) % ENTRIES]) &
-  (cpl_pick != 2 * ENTRIES + 1 | (last_completed_valid & repeats_left > 0)) &
-  (!age_request | buckets[key_pick].count > 0)
+  op_pick <= WAYS + 1 &
+  (key_pick = 0 | offer_inval < PAGES | offer_dirty < PAGES | op_pick > 0) &
+  (notice_ready | notice_out.valid) &
+  (op_pick = 0 | ops_left > 0) &
+  ((offer_inval = PAGES & offer_dirty = PAGES) | events_left > 1 |
+   (events_left = 1 & (offer_inval = PAGES | offer_dirty = PAGES))) &
+  (victim_pick = 0 | (s2.valid & !s2.forward & s2.op = DIRTY))
 ==>
   -- next-state copies
   var n_intake: array [IntakeSlot] of IntakeEvent;
   var n_intake_count: IntakeFill;
   var n_match_reg: SeqReg;
   var n_outstanding: 0..OUTSTANDING_LIMIT;
-  var n_stage: array [Stage] of SeqReg;
+  var n_slot_odd: boolean;
+  var n_head: SeqReg;
+  var n_s2: Lookup;
+  var n_work: array [WorkStage] of Work;
+  var n_last_seq: SeqReg;
+  var n_dir: array [SetIndex] of DirRow;
+  var n_set_valid: array [SetIndex] of boolean;
+  var n_dir_rdata: DirRow;
+  var n_rows: array [SetIndex] of array [Way] of Row;
+  var n_result: Result;
   var n_buckets: array [Key] of Bucket;
   var n_applied_reg: SeqReg;
   var n_snap: Snapshot;
@@ -397,28 +647,53 @@ rule "cycle"
   var found: boolean;
   var position: Slot;
   var hit: boolean;
-  var ev_seq: Seq;
-begin
-  if reset_request then
-    -- A core reset. The back-end has finished or cancelled its stripes, but a completion that it was
-    -- already offering stays on the port until it is taken.
-    resets_left := resets_left - 1;
-    reset_all();
-    for e: Entry do
-      at_backend[e] := false;
-    end;
-    if cpl_port.valid then
-      cpl_port.stale := true;
-    end;
-    last_completed_valid := false;
-    clear_completion(last_completed);
-  else
 
+  -- directory
+  var dir_write: boolean;
+  var dir_read: boolean;
+  var base2: DirRow;
+  var base5: DirRow;
+  var source: Row;
+  var choice: Work;
+  var count5: Fill;
+  var insert_count: Fill;
+  var ev_key: Key;
+  var ev_inval: boolean;
+  var op_set: SetIndex;
+  var enter_set: SetIndex;
+  var forward_ok: boolean;
+  var read_ok: boolean;
+  var op_ok: boolean;
+  var event_enter: boolean;
+  var op_enter: boolean;
+  var key_conflict: boolean;
+  var set_conflict: boolean;
+  var produce5: boolean;
+  var bypass4: boolean;
+  var bypass5: boolean;
+  var joined: boolean;
+  var held: array [Way] of boolean;
+  var hit_found: boolean;
+  var hit_way: Way;
+  var free_found: boolean;
+  var free_way: Way;
+  var hold2: boolean;
+  var hold2_early: boolean;
+begin
   n_intake := intake;
   n_intake_count := intake_count;
   n_match_reg := match_reg;
   n_outstanding := outstanding;
-  n_stage := stage;
+  n_slot_odd := slot_odd;
+  n_head := head;
+  n_s2 := s2;
+  n_work := work;
+  n_last_seq := last_seq;
+  n_dir := dir;
+  n_set_valid := set_valid;
+  n_dir_rdata := dir_rdata;
+  n_rows := rows;
+  n_result := result;
   n_buckets := buckets;
   n_applied_reg := applied_reg;
   n_snap := snap;
@@ -445,76 +720,395 @@ begin
     at_backend[free_entry] := true;
   end;
 
-  -- insert stage
-  if pipe_moves & stage[5].valid then
-    ev_seq := stage[5].seq;
-    alias b: n_buckets[log[ev_seq].key] do
-      found := false;
-      for s: Slot do
-        if s < b.count & b.pages[s] = log[ev_seq].page then
-          found := true;
-          position := s;
-        end;
-      end;
-      if log[ev_seq].inval then
-        if found then
-          for s: Slot do
-            if s >= position & s + 1 < b.count then
-              b.pages[s] := b.pages[s + 1];
-            end;
-          end;
-          b.count := b.count - 1;
-          undefine b.pages[b.count];
-        end;
-      elsif !found then
-        b.pages[b.count] := log[ev_seq].page;
-        b.count := b.count + 1;
-      end;
-      b.youngest := ev_seq;
-      if b.count = 0 then
-        undefine b.youngest;
-      end;
-
-      -- A full row leaves at once and the key restarts empty.
-      if b.count = BUCKET_SIZE then
-        n_snap.valid := true;
-        n_snap.key := log[ev_seq].key;
-        n_snap.count := b.count;
-        n_snap.pages := b.pages;
-        n_snap.seq := ev_seq;
-        undefine n_snap.entry;
-        b.count := 0;
-        undefine b.pages;
-        undefine b.youngest;
-      end;
-    end;
-    n_applied_reg.valid := true;
-    n_applied_reg.seq := ev_seq;
-  elsif pipe_moves & age_request & !n_snap.valid then
-    -- An aged bucket takes the insert slot of a cycle without an event.
-    alias b: n_buckets[key_pick] do
-      n_snap.valid := true;
-      n_snap.key := key_pick;
-      n_snap.count := b.count;
-      for s: Slot do
-        if s < b.count then
-          n_snap.pages[s] := b.pages[s];
-        end;
-      end;
-      n_snap.seq := b.youngest;
-      undefine n_snap.entry;
-      b.count := 0;
-      undefine b.pages;
-      undefine b.youngest;
-    end;
+  -- write-back of the last result in an even cycle
+  dir_write := result.pending & !slot_odd & pipe_moves;
+  if dir_write then
+    n_dir[result.set] := result.dir;
+    n_rows[result.set][result.way] := result.row;
+    n_set_valid[result.set] := true;
+    n_result.pending := false;
   end;
 
+  produce5 := work[5].valid & !work[5].noop;
+  event_enter := false;
+  op_enter := false;
+
   if pipe_moves then
-    n_stage[5] := stage[4];
-    n_stage[4] := stage[3];
-    n_stage[3] := stage[2];
-    n_stage[2] := stage[1];
-    clear_seqreg(n_stage[1]);
+    -- stage 5: insert or delete, and the snapshot of a full, evicted or aged bucket
+    if work[5].valid then
+      alias w5: work[5] do
+        if w5.op != AGE then
+          n_applied_reg.valid := true;
+          n_applied_reg.seq := w5.seq;
+        end;
+
+        if w5.noop then
+          if w5.op = INVAL then
+            assert buckets[w5.key].count = 0 "invalidate misses the bucket of its key";
+          end;
+        else
+          if w5.absorb then
+            base5 := result.dir;
+          else
+            base5 := w5.dir;
+          end;
+          if w5.forward then
+            source := result.row;
+          else
+            source := w5.row;
+          end;
+          if w5.fresh then
+            count5 := 0;
+          elsif w5.forward then
+            count5 := result.row.count;
+          else
+            count5 := w5.count;
+          end;
+
+          if w5.issue then
+            alias f: base5[w5.way] do
+              assert f.valid & f.key = w5.snap_key & f.count = w5.snap_count
+                "issued way does not hold the issued bucket";
+            end;
+            if w5.op = DIRTY then
+              for w: Way do
+                assert base5[w].valid "eviction while a way of the set is free";
+              end;
+            end;
+            alias v: n_buckets[w5.snap_key] do
+              assert v.count = w5.snap_count "issued count differs from the bucket";
+              assert w5.read | w5.forward "issued row neither read nor forwarded";
+              assert source.count >= v.count "issued row misses records";
+              for s: Slot do
+                if s < v.count then
+                  assert source.pages[s] = v.pages[s] "issued row holds records of another bucket";
+                end;
+              end;
+              n_snap.valid := true;
+              n_snap.key := w5.snap_key;
+              n_snap.count := v.count;
+              n_snap.pages := v.pages;
+              n_snap.seq := w5.snap_seq;
+              undefine n_snap.entry;
+              v.count := 0;
+              undefine v.pages;
+            end;
+          end;
+
+          if w5.op = AGE then
+            insert_count := 0;
+          else
+            alias b: n_buckets[w5.key] do
+              alias f: base5[w5.way] do
+                if w5.fresh then
+                  assert !f.valid | w5.issue "allocation takes a way in use";
+                  assert b.count = 0 "second bucket for one key";
+                else
+                  assert (f.valid & f.key = w5.key) | (!f.valid & count5 = 0)
+                    "record lands in a way of another key";
+                  assert b.count = count5 "bucket count differs from its way";
+                  if count5 > 0 then
+                    assert w5.read | w5.forward "row neither read nor forwarded";
+                    assert source.count >= count5 "bucket row misses records";
+                    for s: Slot do
+                      if s < count5 then
+                        assert source.pages[s] = b.pages[s] "bucket row holds records of another bucket";
+                      end;
+                    end;
+                  end;
+                end;
+              end;
+
+              found := false;
+              for s: Slot do
+                if s < b.count & b.pages[s] = log[w5.seq].page then
+                  found := true;
+                  position := s;
+                end;
+              end;
+              if w5.op = INVAL then
+                if found then
+                  for s: Slot do
+                    if s >= position & s + 1 < b.count then
+                      b.pages[s] := b.pages[s + 1];
+                    end;
+                  end;
+                  b.count := b.count - 1;
+                  undefine b.pages[b.count];
+                end;
+              elsif !found then
+                b.pages[b.count] := log[w5.seq].page;
+                b.count := b.count + 1;
+              end;
+
+              -- A full row leaves at once and the key restarts empty.
+              if b.count = BUCKET_SIZE then
+                assert !n_snap.valid "two snapshots in one cycle";
+                n_snap.valid := true;
+                n_snap.key := w5.key;
+                n_snap.count := b.count;
+                n_snap.pages := b.pages;
+                n_snap.seq := w5.seq;
+                undefine n_snap.entry;
+                b.count := 0;
+                undefine b.pages;
+              end;
+              insert_count := b.count;
+              n_result.row.pages := b.pages;
+            end;
+          end;
+
+          if insert_count > 0 then
+            base5[w5.way].valid := true;
+            base5[w5.way].key := w5.key;
+            base5[w5.way].count := insert_count;
+          else
+            clear_way(base5[w5.way]);
+            undefine n_result.row.pages;
+          end;
+          n_result.valid := true;
+          n_result.pending := true;
+          n_result.set := w5.set;
+          n_result.way := w5.way;
+          n_result.dir := base5;
+          n_result.row.count := insert_count;
+        end;
+      end;
+    end;
+
+    -- stage 4: forwarding from the insert stage or the last result
+    n_work[5] := work[4];
+    if work[4].valid & !work[4].noop then
+      if produce5 then
+        n_work[5].forward := work[5].set = work[4].set & work[5].way = work[4].way;
+        n_work[5].absorb := work[5].set = work[4].set;
+      else
+        n_work[5].forward := result.valid & result.set = work[4].set & result.way = work[4].way;
+        n_work[5].absorb := result.valid & result.set = work[4].set;
+      end;
+    end;
+
+    -- stage 3: row read
+    n_work[4] := work[3];
+    if work[3].valid & work[3].read then
+      assert !dir_write "bucket store read and write in one cycle";
+      n_work[4].row := rows[work[3].set][work[3].way];
+    end;
+
+    -- stage 2: way choice
+    clear_work(choice);
+    hold2 := false;
+    hold2_early := false;
+    if s2.valid then
+      if s2.absorb then
+        base2 := result.dir;
+      elsif s2.written then
+        base2 := dir_rdata;
+      else
+        for w: Way do
+          clear_way(base2[w]);
+        end;
+      end;
+
+      joined := false;
+      bypass4 := false;
+      bypass5 := false;
+      for w: Way do
+        held[w] := false;
+      end;
+      if s2.op != AGE then
+        for i: WorkStage do
+          if !joined & work[i].valid & !work[i].noop & work[i].key = s2.key then
+            joined := true;
+            choice.way := work[i].way;
+          end;
+        end;
+
+        -- way bypass
+        bypass4 := WAY_BYPASS & work[4].valid & !work[4].noop & work[4].set = s2.set & work[4].key != s2.key;
+        bypass5 := WAY_BYPASS & work[5].valid & !work[5].noop & work[5].set = s2.set & work[5].key != s2.key;
+        if bypass4 then
+          held[work[4].way] := true;
+        end;
+        if bypass5 then
+          held[work[5].way] := true;
+        end;
+      end;
+
+      -- The flags are of no use in the second cycle of a kept event.
+      hit_found := false;
+      free_found := false;
+      if s2.op != AGE & !joined & !s2.forward & !(WAY_BYPASS & slot_odd) then
+        for w: Way do
+          if !held[w] then
+            if !base2[w].valid then
+              if !free_found then
+                free_found := true;
+                free_way := w;
+              end;
+            elsif base2[w].key = s2.key & !hit_found then
+              hit_found := true;
+              hit_way := w;
+            end;
+          end;
+        end;
+      end;
+
+      -- Stage 2 keeps an event that would evict beside a held way for one slot.
+      if WAY_BYPASS & s2.op != AGE & !s2.forward then
+        hold2_early := slot_odd | bypass4 | bypass5;
+        hold2 := slot_odd |
+                 (!joined & s2.op = DIRTY & !hit_found & !free_found & (bypass4 | bypass5));
+        if s2.kept & !slot_odd then
+          assert !(bypass4 | bypass5) "kept event still finds a way held";
+          assert result.valid & result.set = s2.set "kept event takes the result of another set";
+        end;
+      end;
+
+      if !hold2 then
+        choice.valid := true;
+        choice.op := s2.op;
+        choice.set := s2.set;
+        choice.noop := false;
+        choice.read := false;
+        choice.fresh := false;
+        choice.issue := false;
+        choice.count := 0;
+        choice.dir := base2;
+        choice.kept := s2.kept;
+        if s2.op != AGE then
+          choice.key := s2.key;
+          choice.seq := s2.seq;
+        end;
+        if joined then
+          -- the way of the event ahead of the same key, taken above
+        elsif s2.forward then
+          -- Directly behind an invalidate of the same key that found no bucket
+          choice.noop := true;
+        else
+          switch s2.op
+            case DIRTY:
+              if hit_found then
+                choice.way := hit_way;
+                choice.read := true;
+                choice.count := base2[hit_way].count;
+              elsif free_found then
+                choice.way := free_way;
+                choice.fresh := true;
+              else
+                assert base2[victim_pick].valid & s2.seq > 0 "eviction without a bucket to evict";
+                choice.way := victim_pick;
+                choice.read := true;
+                choice.fresh := true;
+                choice.issue := true;
+                choice.snap_key := base2[victim_pick].key;
+                choice.snap_count := base2[victim_pick].count;
+                choice.snap_seq := s2.seq - 1;
+              end;
+            case INVAL:
+              if hit_found then
+                choice.way := hit_way;
+                choice.read := true;
+                choice.count := base2[hit_way].count;
+              else
+                choice.noop := true;
+              end;
+            case AGE:
+              if s2.op_way < WAYS & base2[s2.op_way].valid then
+                assert s2.snap_seq.valid "ageing a bucket with no event before it";
+                choice.way := s2.op_way;
+                choice.key := base2[s2.op_way].key;
+                choice.read := true;
+                choice.issue := true;
+                choice.snap_key := base2[s2.op_way].key;
+                choice.snap_count := base2[s2.op_way].count;
+                choice.snap_seq := s2.snap_seq.seq;
+              else
+                choice.noop := true;
+              end;
+          endswitch;
+        end;
+      end;
+    end;
+    n_work[3] := choice;
+
+    -- stage 1: admission
+    if head.valid then
+      ev_key := log[head.seq].key;
+      ev_inval := log[head.seq].inval;
+    end;
+    op_set := set_of(key_pick);
+    key_conflict := false;
+    set_conflict := false;
+    for i: WorkStage do
+      if i < 5 & work[i].valid & !work[i].noop then
+        if !WAY_BYPASS & head.valid & work[i].set = set_of(ev_key) & work[i].key != ev_key then
+          key_conflict := true;
+        end;
+        if work[i].set = op_set then
+          set_conflict := true;
+        end;
+      end;
+    end;
+
+    forward_ok := head.valid & s2.valid & s2.op != AGE & s2.key = ev_key &
+                  (s2.op = DIRTY | (s2.op = INVAL & ev_inval)) & !hold2_early;
+    read_ok := slot_odd & !s2.valid & !key_conflict;
+    op_ok := slot_odd & !s2.valid & !set_conflict;
+    event_enter := head.valid & op_pick = 0 & (forward_ok | read_ok);
+    op_enter := op_pick > 0 & op_ok;
+
+    if op_enter then
+      enter_set := op_set;
+    elsif event_enter then
+      enter_set := set_of(ev_key);
+    end;
+
+    -- A kept event reads the last result again, and keeps the other fields unless an event enters.
+    if event_enter | op_enter | hold2 then
+      n_s2.valid := true;
+      n_s2.kept := hold2;
+      if hold2 then
+        n_s2.absorb := true;
+      elsif produce5 then
+        n_s2.absorb := work[5].set = enter_set;
+      else
+        n_s2.absorb := result.valid & result.set = enter_set;
+      end;
+      if !hold2 then
+        n_s2.written := set_valid[enter_set];
+      end;
+      if event_enter | op_enter then
+        n_s2.set := enter_set;
+      end;
+      if event_enter then
+        n_s2.op := ev_inval ? INVAL : DIRTY;
+        n_s2.key := ev_key;
+        n_s2.seq := head.seq;
+        n_s2.forward := forward_ok;
+        undefine n_s2.snap_seq;
+        undefine n_s2.op_way;
+        n_last_seq := head;
+      elsif op_enter then
+        n_s2.op := AGE;
+        undefine n_s2.key;
+        undefine n_s2.seq;
+        n_s2.forward := false;
+        n_s2.snap_seq := last_seq;
+        n_s2.op_way := op_pick - 1;
+        ops_left := ops_left - 1;
+      end;
+    else
+      clear_lookup(n_s2);
+    end;
+
+    dir_read := (event_enter & !forward_ok) | op_enter;
+    if dir_read then
+      assert !dir_write "directory read and write in one cycle";
+      n_dir_rdata := dir[enter_set];
+    end;
+
+    n_slot_odd := !slot_odd;
   end;
 
   ---------------------------------------------------------------- intake
@@ -522,10 +1116,13 @@ begin
     n_outstanding := n_outstanding - 1;
   end;
 
-  -- dispatch the oldest broadcast event into stage 1
-  if pipe_moves & intake_count > 0 & intake[0].broadcast then
-    n_stage[1].valid := true;
-    n_stage[1].seq := intake[0].seq;
+  -- the queue's head loads when it is empty or its event enters stage 2
+  if event_enter then
+    clear_seqreg(n_head);
+  end;
+  if (!head.valid | event_enter) & intake_count > 0 & intake[0].broadcast then
+    n_head.valid := true;
+    n_head.seq := intake[0].seq;
     for i: IntakeSlot do
       if i + 1 < intake_count then
         n_intake[i] := intake[i + 1];
@@ -771,26 +1368,6 @@ begin
     n_cpl_ready := true;
   end;
 
-  ---------------------------------------------------------------- back-end
-  if cpl_pick > 0 then
-    cpl_port.valid := true;
-    if cpl_pick = 2 * ENTRIES + 1 then
-      cpl_port.entry := last_completed.entry;
-      cpl_port.generation := last_completed.generation;
-      cpl_port.failed := false;
-      cpl_port.stale := true;
-      repeats_left := repeats_left - 1;
-    else
-      cpl_port.entry := (cpl_pick - 1) % ENTRIES;
-      cpl_port.generation := n_entries[cpl_port.entry].generation;
-      cpl_port.failed := cpl_pick > ENTRIES;
-      cpl_port.stale := false;
-      at_backend[cpl_port.entry] := false;
-      last_completed_valid := true;
-      last_completed := cpl_port;
-    end;
-  end;
-
   -- ages of logged events, in cycles since acceptance
   for s: Seq do
     if s < logged & log[s].age < REFLECT_AGE then
@@ -802,7 +1379,16 @@ begin
   intake_count := n_intake_count;
   match_reg := n_match_reg;
   outstanding := n_outstanding;
-  stage := n_stage;
+  slot_odd := n_slot_odd;
+  head := n_head;
+  s2 := n_s2;
+  work := n_work;
+  last_seq := n_last_seq;
+  dir := n_dir;
+  set_valid := n_set_valid;
+  dir_rdata := n_dir_rdata;
+  rows := n_rows;
+  result := n_result;
   buckets := n_buckets;
   applied_reg := n_applied_reg;
   snap := n_snap;
@@ -822,6 +1408,33 @@ begin
   end;
   skid := n_skid;
   notice_out := n_notice_out;
+endrule;
+endruleset;
+
+-- The back-end offers a completion for the next cycle: 1 + e passes entry e, 1 + ENTRIES + e fails it,
+-- and 1 + 2 * ENTRIES repeats the last completion.
+ruleset cpl_pick: 1..2 * ENTRIES + 1 do
+rule "back-end completion"
+  !cpl_port.valid &
+  (cpl_pick > 2 * ENTRIES | at_backend[(cpl_pick - 1) % ENTRIES]) &
+  (cpl_pick != 2 * ENTRIES + 1 | (last_completed_valid & repeats_left > 0))
+==>
+begin
+  cpl_port.valid := true;
+  if cpl_pick = 2 * ENTRIES + 1 then
+    cpl_port.entry := last_completed.entry;
+    cpl_port.generation := last_completed.generation;
+    cpl_port.failed := false;
+    cpl_port.stale := true;
+    repeats_left := repeats_left - 1;
+  else
+    cpl_port.entry := (cpl_pick - 1) % ENTRIES;
+    cpl_port.generation := entries[cpl_port.entry].generation;
+    cpl_port.failed := cpl_pick > ENTRIES;
+    cpl_port.stale := false;
+    at_backend[cpl_port.entry] := false;
+    last_completed_valid := true;
+    last_completed := cpl_port;
   end;
 endrule;
 endruleset;
@@ -836,7 +1449,49 @@ invariant "one stripe per entry at the back-end"
     at_backend[e] -> entries[e].busy
   end;
 
+invariant "directory matches the buckets"
+  (forall s: SetIndex do forall w: Way do way_matches(s, w) end end) &
+  (forall k: Key do ways_of(k) = (buckets[k].count > 0 ? 1 : 0) end);
+
+invariant "a way is owned by one key"
+  one_owner();
+
+-- Coverage, at the sizes where each case can happen. The keys are spread over the sets in turn.
+
+function way_held(): boolean;
+begin
+  for i: WorkStage do
+    if i > 3 & s2.valid & s2.op != AGE & work[i].valid & !work[i].noop & work[i].set = s2.set &
+       work[i].key != s2.key then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+cover "lookup beside another key of its set"
+  !WAY_BYPASS | KEYS <= SETS | way_held();
+
+cover "event kept for a slot"
+  !WAY_BYPASS | (KEYS + SETS - 1) / SETS <= WAYS | (s2.valid & s2.kept);
+
+cover "kept event evicts"
+  !WAY_BYPASS | (KEYS + SETS - 1) / SETS <= WAYS | EVENT_BUDGET <= WAYS |
+  (work[5].valid & work[5].kept & work[5].issue);
+
+cover "kept event takes a freed way"
+  !WAY_BYPASS | KEYS <= SETS | EVENT_BUDGET + OP_BUDGET < WAYS + 2 |
+  (work[5].valid & work[5].kept & work[5].fresh & !work[5].issue);
+
+cover "eviction"
+  (KEYS + SETS - 1) / SETS <= WAYS | EVENT_BUDGET <= WAYS |
+  (work[5].valid & work[5].op = DIRTY & work[5].issue);
+
+cover "ageing issues a bucket"
+  OP_BUDGET = 0 | (work[5].valid & work[5].op = AGE & !work[5].noop);
+
 liveness "everything drains"
-  intake_count = 0 & !snap.valid & !snap_q.valid & !cpl_port.valid & !walking & !notice_out.valid &
+  intake_count = 0 & !head.valid & !s2.valid & !snap.valid & !snap_q.valid & !cpl_port.valid & !walking &
+  !notice_out.valid &
   (forall e: Entry do !entries[e].busy end) &
-  (forall s: Stage do !stage[s].valid end);
+  (forall i: WorkStage do !work[i].valid end);

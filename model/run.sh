@@ -7,11 +7,19 @@ out=$root/build/model
 mkdir -p "$out"
 
 # The pipeline model runs at several small sizes, since one run with every budget at once takes far longer
-# than five minutes.
+# than five minutes. One key checks the in-flight store, and two or three keys of one set check the way
+# bypass of release 1.1. The last three runs repeat those sizes for release 1.0 (WAY_BYPASS=false).
 default_runs="flc_messages
 flc_pipeline@EVENT_BUDGET=3,RESET_BUDGET=0,REPEAT_BUDGET=1
 flc_pipeline@EVENT_BUDGET=2,RESET_BUDGET=1,REPEAT_BUDGET=0
-flc_pipeline@KEYS=2,EVENT_BUDGET=2,RESET_BUDGET=0,REPEAT_BUDGET=1"
+flc_pipeline@KEYS=2,EVENT_BUDGET=2,RESET_BUDGET=0,REPEAT_BUDGET=1
+flc_pipeline@KEYS=2,EVENT_BUDGET=4,RESET_BUDGET=0,REPEAT_BUDGET=0
+flc_pipeline@KEYS=2,EVENT_BUDGET=3,OP_BUDGET=1,RESET_BUDGET=0,REPEAT_BUDGET=0
+flc_pipeline@KEYS=3,WAYS=2,EVENT_BUDGET=3,RESET_BUDGET=0,REPEAT_BUDGET=0
+flc_pipeline@KEYS=3,SETS=2,EVENT_BUDGET=3,RESET_BUDGET=0,REPEAT_BUDGET=0
+flc_pipeline@KEYS=2,EVENT_BUDGET=4,RESET_BUDGET=0,REPEAT_BUDGET=0,WAY_BYPASS=false
+flc_pipeline@KEYS=2,EVENT_BUDGET=3,OP_BUDGET=1,RESET_BUDGET=0,REPEAT_BUDGET=0,WAY_BYPASS=false
+flc_pipeline@KEYS=3,WAYS=2,EVENT_BUDGET=3,RESET_BUDGET=0,REPEAT_BUDGET=0,WAY_BYPASS=false"
 
 runs=${*:-$default_runs}
 status=0
@@ -33,7 +41,7 @@ for run in $runs; do
                 status=1
                 continue 2
             fi
-            sed -i "s/^  $constant: [0-9]*;/  $constant: $value;/" "$out/$label.m"
+            sed -i "s/^  $constant: [^;]*;/  $constant: $value;/" "$out/$label.m"
         done
     fi
 

@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""Patched copy of the sources for a functional ECO.
+
+Copies the RTL, the bench, the reference model and the SRAM models into a
+folder of the build, applies each patch of eco/ to that copy with patch -p1,
+and writes a design file for the copy whose paths name the patched files.
+The sources of the release stay as they are.
+
+    scripts/eco_sources.py --out build/eco/src --patch eco/rtl.patch --patch eco/tb.patch
+
+Patches apply in the order given, so a later one may find its hunks moved
+(an offset), but never changed (no fuzz). patch's own output is printed.
+"""
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+
+def fail(message):
+    sys.exit(f"eco_sources: FAIL {message}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--patch", action="append", default=[])
+    parser.add_argument("--copy", action="append", default=["rtl", "tb", "models", "tests"])
+    arguments = parser.parse_args()
+
+    out = arguments.out
+    if os.path.exists(out):
+        shutil.rmtree(out)
+    os.makedirs(out)
+    for folder in arguments.copy:
+        if not os.path.isdir(folder):
+            fail(f"no folder {folder}")
+        shutil.copytree(folder, os.path.join(out, folder))
+    for patch in arguments.patch:
+        if not os.path.isfile(patch):
+            fail(f"no patch {patch}")
+        result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-F0", "-d", out, "-i",
+                                 os.path.abspath(patch)], capture_output=True, text=True)
+        sys.stdout.write(result.stdout)
+        if result.returncode != 0 or "fuzz" in result.stdout:
+            sys.stderr.write(result.stderr)
+            fail(f"{patch} does not apply cleanly")
+        print(f"eco_sources: applied {patch}")
+
+    design = json.load(open(arguments.design))
+    prefix = os.path.normpath(out)
+
+    def moved(path):
+        first = path.split("/", 1)[0]
+        return os.path.join(prefix, path) if first in arguments.copy else path
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["inc"] = [moved(path) for path in design.get("inc", [])]
+    bench = design.get("bench", {})
+    bench["files"] = [moved(path) for path in bench.get("files", [])]
+    bench["inc"] = [moved(path) for path in bench.get("inc", [])]
+    if "model" in design:
+        design["model"] = moved(design["model"])
+    # A patch of the bench may add runs: eco/bench.json lists the plusargs of the patched bench.
+    plusargs = os.path.join(os.path.dirname(arguments.patch[0]) if arguments.patch else "eco", "bench.json")
+    if os.path.isfile(plusargs):
+        bench["plusargs"] = json.load(open(plusargs))["plusargs"]
+    with open(os.path.join(out, "design.json"), "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"eco_sources: wrote {os.path.join(out, 'design.json')}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,6 +1,14 @@
 # Sign-off of the shift workload: the functional configuration with the shift run's power and IR
-include = ["signoff/flc.limits.toml", "signoff/flc_power.toml", "signoff/flc_design.toml"]
+include = ["signoff/flc.limits.toml", "signoff/flc_power.toml", "signoff/flc_common.toml"]
 name = "flc-shift"
+
+# Release 1.0
+design = "design.json"
+
+[files]
+synth = "build/flc/synth/flc.v"
+def = "build/flc/10_final.def"
+gds = "build/flc/10_final.gds"
 
 [power]
 mode = "shift"

@@ -28,7 +28,10 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make bench     testbench runs on the RTL"
 	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off and the own checks"
-	@echo "make views     hand-off views in build/flc/views; make views-check reads them back"
+	@echo "make views     hand-off views of release 1.1 (the ECO layout) in build/eco/views; make views-check reads them back"
+	@echo "make layout-views  the same for the layout of FLC_BUILD (release 1.0: build/flc/views)"
+	@echo "make eco-layout  release 1.1: the functional ECO of release 1.0 in build/eco"
+	@echo "make eco-signoff  its sign-off, own checks and views (after make signoff)"
 
 # Content stamps
 # A stamp holds the hash of a stage's source files and is rewritten only when
@@ -39,8 +42,9 @@ $(STAMP_DIR)/%.sha: FORCE
 	@sha256sum $(STAMP_INPUTS_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-# CI: bench and mutants on the RTL, then the flow through global placement with its checks
-ci: ci-function ci-flow
+# CI: bench and mutants on the RTL, the flow through global placement with its checks, and release 1.1's
+# bench on the patched copy of the sources
+ci: ci-function ci-flow eco-bench
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -77,7 +81,7 @@ power-sources: $(FLC_BUILD)/10_final.odb scripts/bump_sources.py
 
 # Own checks of the final layout and netlist, each a target of its own so that make -k runs them all
 FINAL_NETLIST = $(FLC_BUILD)/10_final.v
-OWN = build/own
+OWN ?= build/own
 OWN_CHECKS = own-chains own-scan-shift own-xcheck-rtl own-xcheck-netlist own-bist own-hold-buffers own-slvt \
     own-stagger own-ir-shift own-floorplan
 .PHONY: own-checks $(OWN_CHECKS)
@@ -93,8 +97,9 @@ own-chains:
 own-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLC_BUILD)/scan_chains.txt \
 	    $(addprefix --model ,$(wildcard models/*.sv)) --workdir $(OWN)/scan_shift 2>&1 | tee $(OWN)/scan_shift.log
+XCHECK_DESIGN ?= design.json
 own-xcheck-rtl:
-	$(PYTHON) scripts/xcheck.py --workdir $(OWN)/xcheck_rtl 2>&1 | tee $(OWN)/xcheck_rtl.log
+	$(PYTHON) scripts/xcheck.py --design $(XCHECK_DESIGN) --workdir $(OWN)/xcheck_rtl 2>&1 | tee $(OWN)/xcheck_rtl.log
 own-xcheck-netlist:
 	$(PYTHON) scripts/xcheck.py --netlist $(FINAL_NETLIST) --workdir $(OWN)/xcheck_netlist 2>&1 | tee $(OWN)/xcheck_netlist.log
 own-bist:
@@ -110,8 +115,9 @@ own-ir-shift: $(POWER_LIB)/fakeram_256x128.lib
 	IR_DEF=$(FLC_BUILD)/10_final.def IR_SRAM_LIBS=$(POWER_LIB) IR_OUT=$(abspath $(OWN))/ir_shift \
 	    $(OPENROAD) -threads 4 -exit scripts/ir_shift.tcl 2>&1 | tee $(OWN)/ir_shift.log
 # Utilization and the floorplan targets are held on the placed design, before fill
+FLOORPLAN_STAGE ?= 5_detail_place
 own-floorplan:
-	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_CHECK_DB=$(abspath $(FLC_BUILD))/5_detail_place.odb \
+	FLC_RESULTS=$(abspath $(FLC_BUILD)) FLC_CHECK_DB=$(abspath $(FLC_BUILD))/$(FLOORPLAN_STAGE).odb \
 	    $(LAYOUT_TOOL) -exit scripts/check_floorplan.tcl 2>&1 | tee $(OWN)/floorplan.log
 
 # Reports and pictures of the final layout
@@ -160,22 +166,30 @@ access-count: | $(LAYOUT_REPORTS)
 unit-cells: | $(LAYOUT_REPORTS)
 	$(PYTHON) scripts/unit_cells.py $(FINAL_NETLIST) | tee $(LAYOUT_REPORTS)/unit_cells.txt
 
-# Whole sign-off from a clean build: every stage to GDS, the command on both workloads, and the own checks.
+# Whole sign-off from a clean build: every stage to GDS, the command on both workloads, and the own checks,
+# for release 1.0 and then for its functional ECO, release 1.1.
 # Every part runs, and the target fails at the end if any part failed.
 signoff: handoff $(POWER_LIB)/fakeram_256x128.lib
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/flc || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/flc || status=1; \
 	$(SIGNOFF) run signoff/flc_shift.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/flc-shift || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) views-check || status=1; \
+	$(MAKE) layout-views-check || status=1; \
 	$(MAKE) -k reports || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# Hand-off views in build/flc/views, and their read-back against a sign-off run of the same layout
-.PHONY: views views-check pin-order
+# Hand-off views of a layout in $(FLC_BUILD)/views, and their read-back against a sign-off run of the same layout.
+# make views and views-check serve release 1.1, the ECO layout; layout-views serves the layout of FLC_BUILD.
+.PHONY: views views-check layout-views layout-views-check pin-order
+views: eco-layout
+	$(ECO_MAKE) layout-views
+views-check: eco-layout
+	$(ECO_MAKE) layout-views-check
+
 STA ?= sta
 VIEWS_SIGNOFF ?= build/signoff/flc/report.json
-views: $(FLC_VIEWS)/flc.gds $(FLC_VIEWS)/flc.lef $(FLC_VIEW_LIBERTY) $(FLC_VIEWS)/flc.v $(FLC_VIEWS)/flc.pg.v \
+layout-views: $(FLC_VIEWS)/flc.gds $(FLC_VIEWS)/flc.lef $(FLC_VIEW_LIBERTY) $(FLC_VIEWS)/flc.v $(FLC_VIEWS)/flc.pg.v \
     $(FLC_VIEWS)/flc.spef $(FLC_VIEW_SDC) $(FLC_VIEWS)/flc.scan
 
 $(FLC_VIEWS)/flc.gds: $(FLC_BUILD)/10_final.gds
@@ -193,7 +207,7 @@ $(FLC_VIEWS)/flc.scan: $(FLC_BUILD)/10_final.odb scripts/scan_description.py con
 	    --sdc constraints/shift.sdc --sdc constraints/capture.sdc --sdc constraints/bist.sdc \
 	    --out $@ --table $(FLC_VIEWS)/flc_scan_chains.rst
 
-views-check: views
+layout-views-check: layout-views
 	$(PYTHON) scripts/check_views.py --views $(FLC_VIEWS) --def $(FLC_BUILD)/10_final.def --pin-order doc/pin_order \
 	    --signoff $(VIEWS_SIGNOFF) --platform $(FLC_PLATFORM) --workdir $(FLC_VIEWS)/work/check \
 	    --sta $(STA) --openroad $(OPENROAD) 2>&1 | tee $(FLC_VIEWS)/work/check.log
@@ -204,3 +218,37 @@ pin-order: $(FLC_BUILD)/1_floorplan.odb
 	    { echo "# Pin order of the $$edge edge, generated by flow/floorplan.tcl and copied by make pin-order"; \
 	      cat $(FLC_BUILD)/pins_$$edge.txt; } > doc/pin_order/$$edge.txt; \
 	done
+
+# Release 1.1, the functional ECO of release 1.0
+# The ECO's final database, views and own checks reuse the release recipes with the ECO's build folder.
+ECO_MAKE = $(MAKE) FLC_BUILD=$(ECO_BUILD) STAMP_DIR=$(STAMP_DIR) FLC_FINAL_FROM=11_eco OWN=build/own-eco FLOORPLAN_STAGE=11_eco_placed XCHECK_DESIGN=$(ECO_BUILD)/src/design.json \
+    LAYOUT_REPORTS=build/reports-eco VIEWS_SIGNOFF=build/signoff/flc-eco/report.json
+.PHONY: eco-layout eco-sources eco-bench eco-signoff
+eco-sources: $(ECO_BUILD)/src/design.json
+
+# The patched bench on the patched RTL
+eco-bench: $(ECO_BUILD)/src/design.json
+	$(SIGNOFF) run signoff/flc_eco.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/eco-bench
+
+# The [frozen] exceptions from both layouts, written into signoff/flc_eco_frozen.toml after a change of the ECO
+.PHONY: eco-frozen-except
+eco-frozen-except: eco-layout
+	$(PYTHON) scripts/eco_frozen_except.py --start $(RELEASE_BUILD)/10_final.def --final $(ECO_BUILD)/10_final.def \
+	    --out signoff/flc_eco_frozen.toml
+
+$(ECO_BUILD)/scan_chains.txt: $(RELEASE_BUILD)/10_final.odb
+	@mkdir -p $(@D)
+	cp $(RELEASE_BUILD)/scan_chains.txt $@
+
+eco-layout: $(ECO_BUILD)/11_eco.odb $(ECO_BUILD)/scan_chains.txt
+	$(ECO_MAKE) handoff
+
+eco-signoff: eco-layout $(POWER_LIB)/fakeram_256x128.lib
+	status=0; \
+	$(PYTHON) scripts/eco_frozen_except.py --start $(RELEASE_BUILD)/10_final.def --final $(ECO_BUILD)/10_final.def \
+	    --out signoff/flc_eco_frozen.toml --check || status=1; \
+	$(SIGNOFF) run signoff/flc_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/flc-eco || status=1; \
+	$(SIGNOFF) run signoff/flc_eco_shift.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/flc-eco-shift || status=1; \
+	$(ECO_MAKE) -k own-checks || status=1; \
+	$(ECO_MAKE) layout-views-check || status=1; \
+	exit $$status

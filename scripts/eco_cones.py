@@ -380,6 +380,8 @@ def main():
 
     # Release nets by signature that the layout still has, through their driver there
     existing = {}
+    layout_memo = {}
+    flipped = 0
     for net, value in release_memo.items():
         if value is None or value in existing or value in (0, signatures.mask):
             continue
@@ -393,8 +395,14 @@ def main():
             function = function_of(release.cells[name][0])
             if function in TIE:
                 continue
-            if function_of(layout.cells[name][0]) == function and pin in layout.cells[name][1]:
+            # The layout's repair can keep a cell's name and flip its net's polarity (an inverter put
+            # before it and its loads moved), so the cell's output must have the same function in the layout.
+            if function_of(layout.cells[name][0]) == function and pin in layout.cells[name][1] \
+                    and signatures.of(layout, layout_memo, layout.cells[name][1][pin]) == value:
                 existing[value] = {"cell": name, "pin": pin}
+            else:
+                flipped += 1
+    print(f"eco_cones: {len(existing)} release nets reused; {flipped} not, whose cell differs in the layout")
 
     # Copy the new cones
     cells = []

@@ -57,7 +57,14 @@ for round in $(seq 1 "$rounds"); do
     fi
     python3 -c 'import json, sys
 report = json.load(open(sys.argv[1]))
-json.dump([difference["witness"] for difference in report["comparison"]["differences"]], open(sys.argv[2], "w"))
+# A witness names ports and macro outputs; the register values of an incomplete one are in the diagnosis.
+leaves = {entry["golden"]: entry.get("leaves", {}) for entry in report.get("diagnosis", {}).get("failing", [])}
+witnesses = []
+for difference in report["comparison"]["differences"]:
+    witness = dict(difference["witness"])
+    witness.update(leaves.get(difference["golden"], {}))
+    witnesses.append(witness)
+json.dump(witnesses, open(sys.argv[2], "w"))
 print("eco_patch: %d differences reported" % len(report["comparison"]["differences"]))' \
         "$out/proof/report.json" "$out/witness_$round.json"
     witnesses+=("$out/witness_$round.json")

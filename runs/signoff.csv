@@ -21,3 +21,30 @@ flc,setup_slack_ns,0.021319
 flc,synth_cells,65879
 flc,timed_endpoints,138529
 flc,wire_length_um,622387
+flc-eco,bench_cross_bucket_cycles_per_event,2
+flc-eco,bench_cross_bucket_one_key_per_set_cycles_per_event,2
+flc-eco,bench_cross_bucket_one_set_2_keys_cycles_per_event,2
+flc-eco,bench_cross_bucket_one_set_3_keys_cycles_per_event,2
+flc-eco,bench_cross_bucket_one_set_4_keys_cycles_per_event,2
+flc-eco,bench_same_bucket_cycles_per_event,1
+flc-eco,bench_same_bucket_end_ns,1236.5
+flc-eco,bench_same_bucket_start_ns,96.7
+flc-eco,bench_shift_end_ns,25196.8
+flc-eco,bench_shift_start_ns,196.2
+flc-eco,bench_stress_end_ns,29661.5
+flc-eco,bench_stress_start_ns,9645.5
+flc-eco,bench_workload_end_ns,29673.7
+flc-eco,bench_workload_start_ns,8419.7
+flc-eco,cell_area_um2,12217.9
+flc-eco,core_area_um2,48212
+flc-eco,die_area_um2,50166.9
+flc-eco,excepted_endpoints,37418
+flc-eco,exceptions,26
+flc-eco,hold_slack_ns,0.007842
+flc-eco,max_delays_ns,6.111
+flc-eco,period_ns,1.111
+flc-eco,power_mw,31.0369
+flc-eco,setup_slack_ns,0.019389
+flc-eco,synth_cells,65616
+flc-eco,timed_endpoints,138529
+flc-eco,wire_length_um,632017

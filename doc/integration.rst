@@ -338,9 +338,14 @@ The drop maps of both workloads are in ``runs/`` (``ir_func_VDD.png``,
 Hand-off views
 --------------
 
-``make views`` builds every view into ``build/flc/views`` from the final
-layout, and ``make views-check`` reads each one back in a fresh session.
-In run 08 every view read back: the LEF and each Liberty against the
+``make views`` builds every view of release 1.1 into ``build/eco/views``
+from the ECO's final layout, and ``make views-check`` reads each one back in
+a fresh session; ``make layout-views`` and ``layout-views-check`` do the same
+for release 1.0 in ``build/flc/views``. Both releases have the same ports,
+pins, pin order, outline and bump pads, so the views differ in timing and
+in the cells inside. In run 09 all 21 read-back checks of release 1.1 passed,
+with each mode's SDC within 0.16 ps of sign-off. In run 08 every view of
+release 1.0 read back: the LEF and each Liberty against the
 netlist's 521 signal ports, the SPEF against the netlist, the GDS in KLayout
 (top cell ``flc``, 196 cells, 44 layers), and each mode's SDC with the
 netlist and SPEF in a fresh timing session, within 0.74 ps of sign-off's

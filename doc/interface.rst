@@ -345,8 +345,13 @@ on each other.
 
 Throughput. With ``desc_ready`` and ``notice_ready`` high and free entries, the
 block accepts one event per cycle while consecutive events go to the same
-open bucket, and one event per two cycles when consecutive events go to
-different buckets without set conflicts or ageing.
+open bucket. When consecutive events go to different buckets, release 1.1
+accepts one event per two cycles, also when the buckets share a directory set
+(1.1 takes 2.000 cycles an event for one to four keys of one set in turn);
+release 1.0 does so only without set conflicts, and takes 3.851 cycles an event
+for two keys of one set in turn (4.000 for two to four keys by the release 1.1
+bench). In both releases an ageing or flush operation waits while a key of its
+set is in the pipeline.
 
 Requests that meet
 ------------------

@@ -101,3 +101,44 @@ for a key of the set that is written back, aged out, flushed or filled in the
 same slot, and for a full set where a way frees just ahead of a new key. Release 1.1 is
 signed off in its own configuration with a ``[frozen]`` table against the
 release 1.0 database.
+
+The ECO as built
+----------------
+
+``make eco-layout`` builds release 1.1 in ``build/eco`` from release 1.0's
+final database (``build/flc/10_final.odb``), which it leaves as it is:
+
+1. ``scripts/eco_sources.py`` applies the patches in ``eco/`` to a copy of
+   the sources in ``build/eco/src``, and synthesis runs on that copy as it did
+   for the release (``build/eco/resynth``).
+2. The patch search (``scripts/eco_cones.py``, looped with the equivalence
+   proof; ``tools/README.rst`` names the tools) finds the registers whose
+   next state changed, 111 in the directory and 982 in the intake plus the
+   directory SRAM's enable, and copies their new fan-in cones from the
+   resynthesized netlist down to nets that the routed release layout already
+   has. A release net is reused only if its cell computes the same function
+   in the layout: the release's repair had flipped the nets of eleven
+   inverters under their old names. The proof shows the release's
+   synthesized netlist with the patch equal to the resynthesized netlist.
+3. ``flow/eco_functional.tcl`` adds the cells, moves the register inputs,
+   sweeps the logic that no longer drives anything, and places each new cell
+   that takes over a register input where that input's old driver stood (the
+   rest at the mean of their neighbours). It legalises with every unchanged
+   cell locked, repairs setup on the placement without moving cells,
+   removing buffers or touching the clock tree, routes, and repairs again
+   only a mode that misses. The final stage, fill and GDS are the release's.
+
+Two things differ from the plan. The intake's 982 queue registers changed
+because the queue's write enable depends on the admission term, and the
+copied cones keep the intake's multiplexers rather than only a new enable,
+so the patch is larger than the change. And every signal net is routed
+again, with the release's layer adjustments. An earlier incremental route of
+the 3,785 patched nets, tried without those adjustments, overflowed by 10,714
+global-route edges and left 14,782 violations; an incremental route with them
+was not tried, since a full route of this block takes minutes. ``[frozen]``
+therefore holds ports, pins, outline, placement and clock tree, not wires.
+
+Placing the new register-input cells at their registers mattered: with every
+new cell at the mean of its neighbours, they stood a median of 22 um from
+their registers, and the global route missed setup by 384 ps after repair;
+placed at the old drivers, it missed by 26 ps and the routed layout met.

@@ -145,6 +145,34 @@ bucket enters stage 1 in an odd cycle, so both of its reads land in odd cycles
 and its write-back in an even one. Across buckets the block therefore takes one
 event per slot, which is the stated rate of one event per two cycles.
 
+.. list-table:: Across-bucket rate by release, cycles per event at steady state in the workload run
+   :header-rows: 1
+
+   * - Pattern
+     - Release 1.0
+     - Release 1.1
+   * - one key a directory set, in turn
+     - 1.957 (release bench, run 08); 2.000 (release 1.1 bench on the release RTL)
+     - 2.000
+   * - two keys of one set, in turn
+     - 3.851 (release bench, run 08); 4.000 (release 1.1 bench on the release RTL)
+     - 2.000
+   * - three keys of one set, in turn
+     - 4.000 (release 1.1 bench on the release RTL)
+     - 2.000
+   * - four keys of one set, in turn
+     - 4.000 (release 1.1 bench on the release RTL)
+     - 2.000
+
+Release 1.0 holds a new key's event at stage 1 while another key of its set is
+at stages 3 and 4, so keys of one set sent in turn take two slots an event.
+Release 1.1, a functional ECO of release 1.0 (``doc/release_1_1.rst``), drops
+that rule and gives stage 2 a way bypass from stages 4 and 5, so every pattern
+above takes one slot an event. Its figures come from sign-off's workload run of
+the release 1.1 bench (run 09). Release 1.1 still holds an ageing or flush
+operation while a key of its set is at stages 3 and 4, and runs of three events
+of one key in turn with another key of the set take six cycles a run.
+
 Consecutive events of one bucket form a run. Only the first event of a run
 reads the directory and the row. The others take the directory word from the
 event ahead and the row from the insert stage's own result (row forwarding),

@@ -90,7 +90,16 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0
      - 12,328 (cells), 50,167 die
+   * - 09 release 1.1, functional ECO of release 1.0
+     - d0ade3e, empty build folder in the working copy
+     - sign-off: SIGNOFF PASS for flc and flc-eco (29 passed each, --release)
+     - +19.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 12,218 (cells), 50,167 die
 
 Records: ``01_first_synthesis.rst``, ``02_trial_placement.rst``, ``03_first_full_pass.rst``
-(runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08). Pictures of run 08: ``layout.png``
-(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. ``signoff.csv`` holds the figures of the last recorded sign-off.
+(runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08), ``09_release_1_1_eco.rst`` (run 09). Pictures of run 08: ``layout.png``
+(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. Pictures of run 09: ``layout_1_1.png`` and ``routed_1_1.png``. ``signoff.csv`` holds the figures of the last recorded sign-off of each configuration (flc from run 07, flc-eco from run 09).

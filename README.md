@@ -10,58 +10,114 @@ dropped and which must be queued again. It is one flat block, `flc`, in ASAP7
 at 900 MHz, with 11 SRAM macros, APB registers, memory BIST and scan on four
 staggered shift clocks.
 
-![Floorplan of the final layout: the eleven SRAMs, cells coloured by unit, pins by edge](runs/layout.png)
+![Floorplan of release 1.1's final layout: the eleven SRAMs, cells coloured by unit, pins by edge](runs/layout_1_1.png)
 
-The picture is drawn by `scripts/layout_pictures.py` from the final layout of
-run 08. The routed wiring (`runs/routed.png`), the routing use per tile
-(`runs/routing_use.png`) and the drop maps of both workloads
-(`runs/ir_*.png`) lie beside it.
+The picture is drawn by `scripts/layout_pictures.py` from release 1.1's
+final layout (run 09, `runs/layout_1_1.png`; its routed wiring is
+`runs/routed_1_1.png`). Release 1.0's pictures of run 08 lie beside them:
+`runs/layout.png`, `runs/routed.png`, the routing use per tile
+(`runs/routing_use.png`) and the drop maps of both workloads (`runs/ir_*.png`).
 
 ## Targets and results
 
-Run 08 built every stage from a fresh clone of commit 8ede64c with an
-empty build folder and ran `make signoff` as one target (80 minutes):
-`SIGNOFF PASS flc: 29 passed`, the shift workload's power and IR passing in its own
-configuration (`flc-shift`), every own check passing, and the hand-off views
-built and read back. SRAM timing and power rest on typical-only or run-time
-views of the kit's SRAMs, so those figures are estimates.
+Two releases stand. Release 1.0 is the layout of run 08 (commit 8ede64c),
+rebuilt in run 09 and signed off again with `--release`. Release 1.1 is its
+functional ECO, made on release 1.0's routed database so that keys of one
+directory set keep one event per two cycles (below and
+`doc/release_1_1.rst`). Run 09 built both in one working copy at commit
+d0ade3e, from an empty build folder: `SIGNOFF PASS flc` (29 passed, with
+`--release`) and `SIGNOFF PASS flc-eco` (30 passed, with `--release`), the
+shift workload's power and IR passing for both layouts, and every own check
+passing on both. `make signoff` was not run as one target from a fresh clone
+for release 1.1 (see Release 1.1). SRAM timing and power rest on
+typical-only or run-time views of the kit's SRAMs, so those figures are
+estimates.
 
-| Target | Specification | Result (run 08, commit 8ede64c) | Status |
-|---|---|---|---|
-| Core clock | 900 MHz at SS, every mode | setup slack +21.3 ps (capture, SS), +35.0 ps in func | met, estimate |
-| Hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps (FF) | met |
-| Port budgets | 40% west, 55% east, 45% APB | sign-off `sdc` and `constrained` passed | met |
-| Throughput, same bucket | one event per cycle | 1.000 cycles per event | met |
-| Throughput, across buckets | one event per two cycles | 1.957 with one key per set; 3.851 for two keys of one set in turn | open for keys of one set (design review F1) |
-| Stripes | at most one per 16 insertions | 501 stripes for 8,000 dirty events in the stress window (one per 16.0), counted by `make access-count` | met in the window |
-| Utilization | 56% at RTL freeze | 55.6%, core 268.92 x 179.28 um | met |
-| Die area goal | at most 50,167 um2 | 50,167 um2 (273.24 x 183.60 um, 1.49:1) | met |
-| Size | about 50,000 placed instances | 65,879 synthesized cells, 76,154 placed cells; the 48 in-flight entries take 32,374 | over: entries at the minimum of 48 |
-| SLVT | at most 28% of cells | 0% | met (own check) |
-| Scan | 32 chains, 8 per group, lengths within 2% | 32 chains of 508 to 509 flops, 0.20% | met (own check) |
-| Shift stagger | within 100 ps of 1.25 ns at the flops | 45.1 ps at SS, 28.1 ps at FF | met (own check) |
-| Static IR, functional stress window | under 3% at 1.25x power (2.4% at the workload) | 1.56% VDD, 1.43% VSS at 31.1 mW | met, estimate |
-| Static IR, shift | as above | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off); 0.68% and 0.93% by the own script | met, estimate |
-| SRAM power | 2.0, 1.6, 0.8 mW accessed every cycle, 0.05 mW idle in shift | generated views give exactly these; 0.051 mW a macro in shift | met |
-| SRAM clock lead | about 60 ps ahead of the group's flops | 63.5 ps for one in-flight SRAM, 42 to 46 ps for the other and the directory, -39 to +34 ps for the bucket SRAMs (SS) | not met; no path needs it (worst SRAM slack +91 ps setup, +28 ps hold) |
-| Hold buffers | under 8% of cell area | 1.62% | met (own check) |
-| DRC, LVS | no class of error beyond a stock block's | passed, with the SRAM cells empty in the GDS | met |
-| Scan shift and BIST on the final netlist | pass | 32 chains, 16,273 flops, 1,022 shifts, 0 errors; BIST passes clean and fails on each of three stuck-at faults | met (own check) |
-| Bench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% and 100%; 28 of 30 and 19 of 20 | met |
-| Hand-off views | every view built and read back | GDS, LEF, Liberty (func, shift, capture at SS and FF), netlists, SPEF, SDC per mode, scan description; 21 read-back checks pass, SDC slack within 0.74 ps of sign-off | met |
+| Target | Specification | Release 1.0 (run 08, commit 8ede64c) | Release 1.1 (run 09, commit d0ade3e) | Status |
+|---|---|---|---|---|
+| Core clock | 900 MHz at SS, every mode | setup slack +21.3 ps (capture, SS), +35.0 ps in func | +19.4 ps (capture and func, SS) | met in both, estimate |
+| Hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps (FF) | +7.8 ps (FF) | met in both |
+| Port budgets | 40% west, 55% east, 45% APB | sign-off `sdc` and `constrained` passed | passed | met |
+| Throughput, same bucket | one event per cycle | 1.000 cycles per event | 1.000 | met |
+| Across buckets, one key a directory set | one event per two cycles | 1.957 (release bench); 2.000 (release 1.1 bench on release 1.0 RTL) | 2.000 | met |
+| Across buckets, two keys of one set in turn | one event per two cycles | 3.851 (release bench); 4.000 (release 1.1 bench) | 2.000 | 1.0 open (`signoff/pending`), 1.1 met |
+| Across buckets, three keys of one set in turn | one event per two cycles | 4.000 (release 1.1 bench) | 2.000 | 1.0 open, 1.1 met |
+| Across buckets, four keys of one set in turn | one event per two cycles | 4.000 (release 1.1 bench) | 2.000 | 1.0 open, 1.1 met |
+| Across buckets, fills in consecutive slots | one event per two cycles | not measured | 2.125 to 2.188 when two to four keys fill together (bench, design review E7) | open in 1.1 (`signoff/pending`) |
+| Stripes | at most one per 16 insertions | 501 stripes for 8,000 dirty events in the stress window (one per 16.0), counted by `make access-count` | not counted | met in 1.0's window |
+| Utilization | 56% at RTL freeze | 55.6%, core 268.92 x 179.28 um | 56.2% placed (own check) | met |
+| Die area goal | at most 50,167 um2 | 50,167 um2 (273.24 x 183.60 um, 1.49:1) | 50,167 um2, outline frozen | met |
+| Size | about 50,000 placed instances | 65,879 synthesized cells, 76,154 placed cells; the 48 in-flight entries take 32,374 | 65,616 synthesized, 75,918 placed | over: entries at the minimum of 48 |
+| SLVT | at most 28% of cells | 0% | 0% | met (own check) |
+| Scan | 32 chains, 8 per group, lengths within 2% | 32 chains of 508 to 509 flops, 0.20% | the same chains, 0.20% | met (own check) |
+| Shift stagger | within 100 ps of 1.25 ns at the flops | 45.1 ps at SS, 28.1 ps at FF | 44.2 ps at SS, 28.7 ps at FF | met (own check) |
+| Static IR, functional stress window | under 3% at 1.25x power (2.4% at the workload) | 1.56% VDD, 1.43% VSS at 31.1 mW | 1.57% VDD, 1.45% VSS at 31.0 mW | met, estimate |
+| Power, same-bucket phase | recorded beside the stress window | 23.9 mW (96.7 to 1,236.5 ns, own run `flc-same-bucket`) | not run | below the stress window, which sign-off's IR covers |
+| Static IR, shift | as above | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off); 0.68% and 0.93% by the own script | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off, `flc-eco-shift`); 0.67% and 0.92% by the own script | met, estimate |
+| SRAM power | 2.0, 1.6, 0.8 mW accessed every cycle, 0.05 mW idle in shift | generated views give exactly these; 0.051 mW a macro in shift | the same views | met |
+| SRAM clock lead | about 60 ps ahead of the group's flops | 63.5 ps for one in-flight SRAM, 42 to 46 ps for the other and the directory, -39 to +34 ps for the bucket SRAMs (SS) | clock tree frozen from 1.0 | not met; no path needs it |
+| Hold buffers | under 8% of cell area | 1.62% | 1.63% | met (own check) |
+| DRC, LVS | no class of error beyond a stock block's | passed, with the SRAM cells empty in the GDS | passed, the same | met |
+| Scan shift and BIST on the final netlist | pass | 32 chains, 16,273 flops, 1,022 shifts, 0 errors; BIST passes clean and fails on each of three stuck-at faults | the same figures on the ECO netlist | met (own check) |
+| Four-state check | no unknown at outputs after reset | 0 unknown of 14,014 samples, RTL and netlist | 0 of 14,014, patched RTL and ECO netlist | met (own check) |
+| Bench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% and 100%; 28 of 30 and 19 of 20 | 12 runs pass (patched bench); 100% and 100%; 28 of 30 and 19 of 20 | met |
+| Hand-off views | every view built and read back | GDS, LEF, Liberty (func, shift, capture at SS and FF), netlists, SPEF, SDC per mode, scan description; 21 read-back checks pass, SDC slack within 0.74 ps of sign-off | the same views from the ECO layout in `build/eco/views` (`make views`); 21 read-back checks pass, SDC slack within 0.16 ps of sign-off | met |
+
+## Release 1.1
+
+Release 1.1 is the functional ECO of release 1.0 that closes design review
+F1: keys of one directory set sent in turn took two slots an event, because
+stage 1 held a new key while another key of its set was at stages 3 and 4.
+Release 1.1 drops that rule and gives stage 2 a way bypass from stages 4
+and 5, with a one-slot keep where an eviction would race the way ahead
+(`doc/release_1_1.rst`; review findings E1 to E8 in `doc/design_review.rst`).
+No flop is added. Its run is run 09 and its commit d0ade3e
+(`runs/09_release_1_1_eco.rst`).
+
+- Sources: the RTL and bench changes are patches in `eco/`, applied by
+  `make eco-sources` to a copy in `build/eco/src`. The locked release
+  sources stay as they are. The patched bench judges the worst of four
+  across-bucket patterns (one key a set, two, three and four keys of one set
+  in turn), at steady state, and fails above 2.0.
+- Layout: `make eco-layout` resynthesizes the copy, finds and proves the
+  patch, and runs `flow/eco_functional.tcl` on `build/flc/10_final.odb`: 1,677
+  cells copied in for 1,094 changed register and macro inputs, 2,090 cells
+  swept, new cells placed with every unchanged cell locked, setup repaired on
+  the placement without moving cells, every signal net routed again, fill,
+  DEF, GDS and netlist in `build/eco`. Sign-off's `[frozen]` check against
+  release 1.0's layout: ports, pins, pin order, outline and clock tree
+  unchanged; placement unchanged except the 2,090 removed cells and 115 cells
+  that repair resized and legalisation moved, all named in
+  `signoff/flc_eco_frozen.toml` (generated by `scripts/eco_frozen_except.py`,
+  whose `--check` in `make eco-signoff` fails on any difference). Sign-off
+  counts 1,854 cells added, 4,436 resized and 31,237 nets routed again.
+- Sign-off: `signoff/flc_eco.toml` (`flc-eco`) with the locked limits,
+  `files.synth` from the resynthesized copy, the design from the patched
+  copy, and goals of at most 2.0 cycles per event on every across-bucket
+  pattern and 1.0 in one bucket; `signoff/flc_eco_shift.toml` for the shift
+  workload. `make eco-signoff` runs both, the own checks on the ECO layout and
+  netlist, and the views' read-back; `make views` builds the views from the
+  ECO layout into `build/eco/views`.
+- Open: the fill-burst rate (design review E7) in `signoff/pending`; every
+  signal net was routed again rather than only the patched ones (an
+  incremental route, tried without the release's layer adjustments, did not
+  converge); the patch copies the intake's 982 queue multiplexers rather than
+  only their new enable, so it is larger than the change; repair resized
+  4,436 cells of the release; `make signoff` has not yet run as one target
+  from a fresh clone for both releases.
 
 ## Release 1.0
 
 Release 1.0 is commit 8ede64c, built and signed off by run 08 (record in
-`runs/07_closure_and_release.rst`). What it closes: the whole sign-off with
+`runs/07_closure_and_release.rst`) and again, with `--release`, in run 09.
+What it closes: the whole sign-off with
 power and IR on a stress window of the workload run, the SRAM views with the
 specification's power, the die-area goal, the shift workload's power and IR,
-the own checks, and the hand-off views of `make views` in `build/flc/views`,
-each read back once. What stays open or is an estimate:
+the own checks, and the hand-off views, each read back once. What stays open
+or is an estimate (release 1.1 shares all but the first):
 
 - Two keys of one directory set sent in turn take 3.851 cycles per event, not
-  2 (design review, F1). The requirement's rate across buckets holds only
-  without set conflicts.
+  2 (design review, F1), listed in `signoff/pending`. Release 1.1 closes it.
 - The SRAM clocks do not lead their flops by the planned 60 ps, except one
   in-flight SRAM. Timing is met without it.
 - The SRAM cells are empty in the GDS, because the kit has no SRAM layout.
@@ -73,8 +129,8 @@ each read back once. What stays open or is an estimate:
   argument for each.
 - The block is about 50% over the planned instance count at the minimum of
   48 in-flight entries.
-
-`signoff/pending` is absent, since no sign-off check is open.
+- Release 1.0's bench fails `+test=resets` at seeds other than sign-off's, a
+  bench fault listed in `signoff/pending`; release 1.1's bench mends it.
 
 ## RTL freeze
 
@@ -86,11 +142,15 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Use
 
     make ci          # what CI runs: bench and mutants on the RTL, flow through global placement,
-                     # equivalence, early sign-off, floorplan and scan checks
+                     # equivalence, early sign-off, floorplan and scan checks, and release 1.1's
+                     # bench on the patched copy
     make model       # protocol models (outside CI)
     make signoff     # every stage from a clean checkout to GDS, the whole sign-off on both
-                     # workloads, the own checks, the views' read-back and the reports
-    make views       # hand-off views in build/flc/views (make views-check reads them back)
+                     # workloads, the own checks, the views' read-back and the reports, for
+                     # release 1.0 and then for release 1.1 (make eco-signoff)
+    make eco-layout  # release 1.1: the functional ECO of release 1.0 in build/eco
+    make views       # hand-off views of release 1.1 in build/eco/views (make views-check reads
+                     # them back); make layout-views builds release 1.0's in build/flc/views
     make reports     # pictures, SRAM clock arrivals, drop maps and cells by unit in build/reports
 
 The test command, which CI runs, is `make ci`.
@@ -101,7 +161,8 @@ The test command, which CI runs, is `make ci`.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `models/` | behavioural models of the three SRAM macros, with fault plusargs for BIST |
-| `tb/` | testbench, reference model, known misses (`tb/pending`) |
+| `tb/` | testbench and reference model of release 1.0 (locked) |
+| `eco/` | release 1.1's RTL and bench patches |
 | `tests/` | four-state and access-count harnesses, meeting cases |
 | `model/` | protocol models and their runner |
 | `constraints/` | SDC by mode |

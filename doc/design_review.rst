@@ -184,7 +184,7 @@ rules that the RTL patch has; the plan now states them.
      - The plan's timing table bounds the keep path by the stage 2 flops' slack, which it does not share.
      - low
      - The keep drives four flops only. Its slack is taken from the ECO layout.
-     - the ECO's timing reports and sign-off
+     - sign-off of run 09: the worst setup path of release 1.1, +19.4 ps at SS, runs from ``u_directory.s2[0]`` to ``u_directory.s3[104]`` (stage 2 into stage 3); the plan gave the stage 3 flops +76.2 ps in release 1.0
    * - E7
      - (bench) Buckets of any sets that fill in consecutive slots hold the pipeline while the first descriptor goes out: 2.125 to 2.188 cycles per event if two to four keys fill together.
      - low

@@ -82,8 +82,8 @@ Slack before and after
      - +8.3
 
 Sign-off's worst setup path in release 1.1 runs from stage 2 into stage 3
-of the directory (``u_directory.s2[0]`` to ``u_directory.s3[104]``), the way
-choice that the bypass masks; the plan gave it +76.2 ps in release 1.0. The
+of the directory (``u_directory.s2[0]`` to ``u_directory.s3[104]``); the
+plan gave the stage 3 flops +76.2 ps in release 1.0. The
 stage's own report reads extracted wires back from SPEF, as the release's
 stage 9 does: read straight from extraction, the fast corner showed hold
 misses of up to 6.5 ps on the unchanged release layout that neither stage 9

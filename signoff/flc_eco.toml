@@ -25,7 +25,7 @@ to_ns = "stress_end_ns"
 [frozen]
 start = "build/flc/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO of release 1.0: ports, pins, outline and the clock tree stay as released, and so does the placement of every cell but the exceptions: the cells of the patched cones that the ECO removed once they drove nothing (the old logic and the hold buffers on the registers' old inputs), and the cells that its timing repair resized and legalisation then moved"
+reason = "release 1.1 is a functional ECO of release 1.0: ports, pins, outline and the clock tree stay as released, and so does the placement of every cell but the exceptions: the cells of the patched cones that the ECO removed once they drove nothing (the old logic, with the buffers that the release's repair put into it), and the cells that its timing repair resized and legalisation then moved"
 
 # Across buckets, every pattern of the workload run: one key a set, and two, three and four keys of one set in turn
 [[goal]]

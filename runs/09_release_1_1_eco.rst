@@ -19,7 +19,17 @@ not judged), since a release run compares with the record and can't write
 it. The shift workload passed power and IR for both layouts (``flc-shift``
 11.63 mW, ``flc-eco-shift`` 11.59 mW), and the hand-off views of release
 1.1, built by ``make views`` from the ECO layout, passed all 21 read-back
-checks (SDC slack within 0.16 ps of sign-off). ``make signoff`` was not run
+checks (SDC slack within 0.16 ps of sign-off).
+
+A fresh clone of commit b37e20c with an empty build folder then ran ``make
+handoff eco-layout`` (both releases' layouts, 15 minutes, the same DEFs as
+the working copy) and ``make eco-signoff`` (75 minutes), which exited 0:
+the frozen exceptions' ``--check`` passed, ``SIGNOFF PASS flc-eco: 30
+passed`` with ``--release``, ``flc-eco-shift`` passed power and IR, every own
+check passed on the ECO layout, and the views read back (21 passed). The
+release 1.0 half of ``make signoff`` (flc, flc-shift, its own checks, views
+and reports) did not run in that clone; it ran in the working copy on a
+release 1.0 DEF equal to the clone's. ``make signoff`` was not run
 as one target from a fresh clone; the parts ran one by one as listed here.
 
 What the ECO changed
@@ -47,17 +57,20 @@ What the ECO changed
    * - nets routed again (sign-off)
      - 31,237: every signal net
    * - patch search
-     - 13 rounds of simulation and proof until the patched release netlist equalled the resynthesized one
+     - 13 rounds of simulation and proof until the patched release netlist equalled the resynthesized one (14 and 9 in two later builds, each ending in the same patch)
 
-The patch search took 13 rounds because each difference that the proof
-reports is fed back as a simulation pattern. The sign-off of a first build
+The patch search takes several rounds because each difference that the
+proof reports is fed back as a simulation pattern; the proof's choice of
+difference varies between builds, so the count of rounds does too. The sign-off of a first build
 of the ECO layout failed on ``equiv`` and was stopped there: 1,093 registers
 and one macro input differed from the resynthesized netlist: release 1.0's repair had kept
 the names of eleven inverters and flipped their nets, and the patch had
 reused those nets by name. ``scripts/eco_cones.py`` now reuses a net only
 where the layout's cell computes the same function, and the second build
-passed. A third build in its own folder (``ECO_BUILD=build/eco-repeat``) gave
-the same patch and the same DEF.
+passed. A third build in its own folder (``ECO_BUILD=build/eco-repeat``), and
+a fresh clone of commit b37e20c with an empty build folder (``make handoff
+eco-layout``, 15 minutes for both releases' layouts), gave the same patch,
+the same DEF of release 1.0 and the same ECO DEF.
 
 Slack before and after
 ----------------------

@@ -28,8 +28,10 @@ directory set keep one event per two cycles (below and
 d0ade3e, from an empty build folder: `SIGNOFF PASS flc` (29 passed, with
 `--release`) and `SIGNOFF PASS flc-eco` (30 passed, with `--release`), the
 shift workload's power and IR passing for both layouts, and every own check
-passing on both. `make signoff` was not run as one target from a fresh clone
-for release 1.1 (see Release 1.1). SRAM timing and power rest on
+passing on both. A fresh clone of commit b37e20c rebuilt both layouts
+(the same DEFs) and ran `make eco-signoff` to exit 0 (`SIGNOFF PASS flc-eco`
+with `--release`, shift power and IR, own checks, views); `make signoff` as
+one target, with release 1.0's half in the same clone, has not run. SRAM timing and power rest on
 typical-only or run-time views of the kit's SRAMs, so those figures are
 estimates.
 
@@ -104,7 +106,8 @@ No flop is added. Its run is run 09 and its commit d0ade3e
   converge); the patch copies the intake's 982 queue multiplexers rather than
   only their new enable, so it is larger than the change; repair resized
   4,436 cells of the release; `make signoff` has not yet run as one target
-  from a fresh clone for both releases.
+  from a fresh clone for both releases (its release 1.1 half, `make
+  eco-signoff`, has, in run 09).
 
 ## Release 1.0
 

@@ -32,6 +32,7 @@ help:
 	@echo "make layout-views  the same for the layout of FLC_BUILD (release 1.0: build/flc/views)"
 	@echo "make eco-layout  release 1.1: the functional ECO of release 1.0 in build/eco"
 	@echo "make eco-signoff  its sign-off, own checks and views (after make signoff)"
+	@echo "make same-bucket, make eco-same-bucket  power over the same-bucket phase of release 1.0 and 1.1"
 
 # Content stamps
 # A stamp holds the hash of a stage's source files and is rewritten only when
@@ -122,6 +123,12 @@ own-floorplan:
 
 # Reports and pictures of the final layout
 LAYOUT_REPORTS ?= build/reports
+# The sign-off runs whose drop the maps draw, the global route report whose overflow the routing-use picture
+# marks, and the design file whose workload run access-count repeats
+POWER_RUN ?= build/signoff/flc
+SHIFT_RUN ?= build/signoff/flc-shift
+CONGESTION_REPORT ?= $(FLC_BUILD)/7_global_route.congestion.rpt
+BENCH_DESIGN ?= design.json
 KIT_LIBERTY_FF = $(subst _SS_,_FF_,$(KIT_LIBERTY_SS))
 .PHONY: reports pictures sram-clocks ir-maps unit-cells access-count
 reports: pictures sram-clocks ir-maps unit-cells access-count
@@ -138,7 +145,7 @@ $(LAYOUT_REPORTS)/routed.png: $(FLC_BUILD)/10_final.odb scripts/layout_pictures.
 	    --title "flc signal wiring: final layout" --output $@
 $(LAYOUT_REPORTS)/routing_use.png: $(FLC_BUILD)/10_final.odb scripts/layout_pictures.py | $(LAYOUT_REPORTS)
 	$(PYTHON) scripts/layout_pictures.py congestion $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
-	    --layers M2 M3 M4 M5 M6 M7 --report $(FLC_BUILD)/7_global_route.congestion.rpt \
+	    --layers M2 M3 M4 M5 M6 M7 --report $(CONGESTION_REPORT) \
 	    --title "flc routing use: final layout" --output $@
 
 # SRAM clock arrivals against their flops, and slack at the SRAMs, one corner a run (SS or FF)
@@ -151,16 +158,16 @@ $(LAYOUT_REPORTS)/sram_clock_%.txt: $(FLC_BUILD)/10_final.odb scripts/sram_clock
 
 # Static drop maps from the sign-off runs of both workloads
 ir-maps: | $(LAYOUT_REPORTS)
-	$(PYTHON) scripts/ir_map.py build/signoff/flc --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
+	$(PYTHON) scripts/ir_map.py $(POWER_RUN) --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
 	    --sources signoff/flc_power.toml --limits signoff/flc.limits.toml \
 	    --output $(LAYOUT_REPORTS)/ir_func_{rail}.png | tee $(LAYOUT_REPORTS)/ir_func.txt
-	$(PYTHON) scripts/ir_map.py build/signoff/flc-shift --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
+	$(PYTHON) scripts/ir_map.py $(SHIFT_RUN) --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) \
 	    --sources signoff/flc_power.toml --limits signoff/flc.limits.toml \
 	    --output $(LAYOUT_REPORTS)/ir_shift_{rail}.png | tee $(LAYOUT_REPORTS)/ir_shift.txt
 
 # Accesses of each SRAM and transfers per cycle in the workload run's stress window, on the RTL
 access-count: | $(LAYOUT_REPORTS)
-	$(PYTHON) scripts/access_count.py --workdir $(abspath $(LAYOUT_REPORTS))/access_count | tee $(LAYOUT_REPORTS)/access_count.txt
+	$(PYTHON) scripts/access_count.py --design $(BENCH_DESIGN) --workdir $(abspath $(LAYOUT_REPORTS))/access_count | tee $(LAYOUT_REPORTS)/access_count.txt
 
 # Cells of each unit in the final netlist
 unit-cells: | $(LAYOUT_REPORTS)
@@ -178,6 +185,14 @@ signoff: handoff $(POWER_LIB)/fakeram_256x128.lib
 	$(MAKE) -k reports || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# Power over the same-bucket phase of the workload run (one event a cycle into one bucket), recorded beside
+# the stress window that sign-off judges; outside make signoff
+.PHONY: same-bucket eco-same-bucket
+same-bucket: handoff $(POWER_LIB)/fakeram_256x128.lib
+	$(SIGNOFF) run signoff/flc_same_bucket.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/flc-same-bucket
+eco-same-bucket: eco-layout $(POWER_LIB)/fakeram_256x128.lib
+	$(SIGNOFF) run signoff/flc_eco_same_bucket.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/flc-eco-same-bucket
 
 # Hand-off views of a layout in $(FLC_BUILD)/views, and their read-back against a sign-off run of the same layout.
 # make views and views-check serve release 1.1, the ECO layout; layout-views serves the layout of FLC_BUILD.
@@ -222,8 +237,10 @@ pin-order: $(FLC_BUILD)/1_floorplan.odb
 # Release 1.1, the functional ECO of release 1.0
 # The ECO's final database, views and own checks reuse the release recipes with the ECO's build folder.
 ECO_MAKE = $(MAKE) FLC_BUILD=$(ECO_BUILD) STAMP_DIR=$(STAMP_DIR) FLC_FINAL_FROM=11_eco OWN=build/own-eco FLOORPLAN_STAGE=11_eco_placed XCHECK_DESIGN=$(ECO_BUILD)/src/design.json \
-    LAYOUT_REPORTS=build/reports-eco VIEWS_SIGNOFF=build/signoff/flc-eco/report.json
-.PHONY: eco-layout eco-sources eco-bench eco-signoff
+    LAYOUT_REPORTS=build/reports-eco VIEWS_SIGNOFF=build/signoff/flc-eco/report.json \
+    POWER_RUN=build/signoff/flc-eco SHIFT_RUN=build/signoff/flc-eco-shift \
+    CONGESTION_REPORT=$(ECO_BUILD)/11_eco.congestion.rpt BENCH_DESIGN=$(ECO_BUILD)/src/design.json
+.PHONY: eco-layout eco-sources eco-bench eco-signoff eco-reports
 eco-sources: $(ECO_BUILD)/src/design.json
 
 # The patched bench on the patched RTL
@@ -242,6 +259,10 @@ $(ECO_BUILD)/scan_chains.txt: $(RELEASE_BUILD)/10_final.odb
 
 eco-layout: $(ECO_BUILD)/11_eco.odb $(ECO_BUILD)/scan_chains.txt
 	$(ECO_MAKE) handoff
+
+# Reports and pictures of the ECO layout in build/reports-eco (after make eco-signoff, whose runs the drop maps read)
+eco-reports: eco-layout
+	$(ECO_MAKE) -k reports
 
 eco-signoff: eco-layout $(POWER_LIB)/fakeram_256x128.lib
 	status=0; \

@@ -92,14 +92,23 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 12,328 (cells), 50,167 die
    * - 09 release 1.1, functional ECO of release 1.0
      - d0ade3e, empty build folder in the working copy
-     - sign-off: SIGNOFF PASS for flc and flc-eco (29 passed each, --release)
+     - sign-off: SIGNOFF PASS for flc (29 passed) and flc-eco (30 passed), both --release
      - +19.4 (sign-off)
      - 0
      - +7.8 (sign-off)
+     - release 0; the ECO's global route 1 edge (M6), routed clean
      - 0
+     - 12,218 (cells), 50,167 die
+   * - 10 make signoff, both releases
+     - a74cebd, from a fresh clone
+     - sign-off: SIGNOFF PASS for flc (28 passed) and flc-eco (29 passed), both --release, lock not applicable; make signoff exit 0 in 144 minutes
+     - +19.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - as run 09
      - 0
      - 12,218 (cells), 50,167 die
 
 Records: ``01_first_synthesis.rst``, ``02_trial_placement.rst``, ``03_first_full_pass.rst``
-(runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08), ``09_release_1_1_eco.rst`` (run 09). Pictures of run 08: ``layout.png``
-(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. Pictures of run 09: ``layout_1_1.png`` and ``routed_1_1.png``. ``signoff.csv`` holds the figures of the last recorded sign-off of each configuration (flc from run 07, flc-eco from run 09).
+(runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08), ``09_release_1_1_eco.rst`` (run 09), ``10_make_signoff_fresh_clone.rst`` (run 10). Pictures of run 08: ``layout.png``
+(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. Pictures of run 09: ``layout_1_1.png`` and ``routed_1_1.png``; of run 10: ``routing_use_1_1.png``. ``signoff.csv`` holds the figures of the last recorded sign-off of each configuration (flc from run 07, flc-eco from run 09).

@@ -14,7 +14,8 @@ staggered shift clocks.
 
 The picture is drawn by `scripts/layout_pictures.py` from release 1.1's
 final layout (run 09, `runs/layout_1_1.png`; its routed wiring is
-`runs/routed_1_1.png`). Release 1.0's pictures of run 08 lie beside them:
+`runs/routed_1_1.png`; its routing use per tile, drawn in run 10, is
+`runs/routing_use_1_1.png`). Release 1.0's pictures of run 08 lie beside them:
 `runs/layout.png`, `runs/routed.png`, the routing use per tile
 (`runs/routing_use.png`) and the drop maps of both workloads (`runs/ir_*.png`).
 
@@ -28,10 +29,14 @@ directory set keep one event per two cycles (below and
 d0ade3e, from an empty build folder: `SIGNOFF PASS flc` (29 passed, with
 `--release`) and `SIGNOFF PASS flc-eco` (30 passed, with `--release`), the
 shift workload's power and IR passing for both layouts, and every own check
-passing on both. A fresh clone of commit b37e20c rebuilt both layouts
-(the same DEFs) and ran `make eco-signoff` to exit 0 (`SIGNOFF PASS flc-eco`
-with `--release`, shift power and IR, own checks, views); `make signoff` as
-one target, with release 1.0's half in the same clone, has not run. SRAM timing and power rest on
+passing on both. Run 10 ran `make signoff` as one target in a fresh clone
+of commit a74cebd with an empty build folder: both releases built from the
+RTL (the same DEFs as run 09) and signed off with `--release` (`SIGNOFF
+PASS flc`, 28 passed, and `SIGNOFF PASS flc-eco`, 29 passed; `lock` was not
+applicable there, with no `../shared` beside the clone, and passed on its
+own in the working copy), the shift workload, every own check and both sets
+of views passing, exit 0 in 144 minutes (`runs/10_make_signoff_fresh_clone.rst`).
+Every figure below is the same in runs 09 and 10. SRAM timing and power rest on
 typical-only or run-time views of the kit's SRAMs, so those figures are
 estimates.
 
@@ -46,7 +51,7 @@ estimates.
 | Across buckets, three keys of one set in turn | one event per two cycles | 4.000 (release 1.1 bench) | 2.000 | 1.0 open, 1.1 met |
 | Across buckets, four keys of one set in turn | one event per two cycles | 4.000 (release 1.1 bench) | 2.000 | 1.0 open, 1.1 met |
 | Across buckets, fills in consecutive slots | one event per two cycles | not measured | 2.125 to 2.188 when two to four keys fill together (bench, design review E7) | open in 1.1 (`signoff/pending`) |
-| Stripes | at most one per 16 insertions | 501 stripes for 8,000 dirty events in the stress window (one per 16.0), counted by `make access-count` | not counted | met in 1.0's window |
+| Stripes | at most one per 16 insertions | 501 stripes for 8,000 dirty events in the stress window (one per 16.0), counted by `make access-count` | 501 for 8,000 in its stress window (run 10, `make eco-reports`) | met in both windows |
 | Utilization | 56% at RTL freeze | 55.6%, core 268.92 x 179.28 um | 56.2% placed (own check) | met |
 | Die area goal | at most 50,167 um2 | 50,167 um2 (273.24 x 183.60 um, 1.49:1) | 50,167 um2, outline frozen | met |
 | Size | about 50,000 placed instances | 65,879 synthesized cells, 76,154 placed cells; the 48 in-flight entries take 32,374 | 65,616 synthesized, 75,918 placed | over: entries at the minimum of 48 |
@@ -54,7 +59,7 @@ estimates.
 | Scan | 32 chains, 8 per group, lengths within 2% | 32 chains of 508 to 509 flops, 0.20% | the same chains, 0.20% | met (own check) |
 | Shift stagger | within 100 ps of 1.25 ns at the flops | 45.1 ps at SS, 28.1 ps at FF | 44.2 ps at SS, 28.7 ps at FF | met (own check) |
 | Static IR, functional stress window | under 3% at 1.25x power (2.4% at the workload) | 1.56% VDD, 1.43% VSS at 31.1 mW | 1.57% VDD, 1.45% VSS at 31.0 mW | met, estimate |
-| Power, same-bucket phase | recorded beside the stress window | 23.9 mW (96.7 to 1,236.5 ns, own run `flc-same-bucket`) | not run | below the stress window, which sign-off's IR covers |
+| Power, same-bucket phase | recorded beside the stress window | 23.9 mW (96.7 to 1,236.5 ns, `make same-bucket`, runs 09 and 10) | 23.8 mW (the same phase, `make eco-same-bucket`, run 10) | below the stress window in both, which sign-off's IR covers |
 | Static IR, shift | as above | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off); 0.68% and 0.93% by the own script | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off, `flc-eco-shift`); 0.67% and 0.92% by the own script | met, estimate |
 | SRAM power | 2.0, 1.6, 0.8 mW accessed every cycle, 0.05 mW idle in shift | generated views give exactly these; 0.051 mW a macro in shift | the same views | met |
 | SRAM clock lead | about 60 ps ahead of the group's flops | 63.5 ps for one in-flight SRAM, 42 to 46 ps for the other and the directory, -39 to +34 ps for the bucket SRAMs (SS) | clock tree frozen from 1.0 | not met; no path needs it |
@@ -105,14 +110,16 @@ No flop is added. Its run is run 09 and its commit d0ade3e
   incremental route, tried without the release's layer adjustments, did not
   converge); the patch copies the intake's 982 queue multiplexers rather than
   only their new enable, so it is larger than the change; repair resized
-  4,436 cells of the release; `make signoff` has not yet run as one target
-  from a fresh clone for both releases (its release 1.1 half, `make
-  eco-signoff`, has, in run 09).
+  4,436 cells of the release; the ECO stage's global route ended with one
+  gcell edge over capacity on M6 (the detailed route closed it, sign-off's
+  routing and DRC passed), and the stage has no stop on overflow, unlike
+  release 1.0's global route stage (run 10 record). The routing use per tile
+  is `runs/routing_use_1_1.png` (run 10, `make eco-reports`).
 
 ## Release 1.0
 
 Release 1.0 is commit 8ede64c, built and signed off by run 08 (record in
-`runs/07_closure_and_release.rst`) and again, with `--release`, in run 09.
+`runs/07_closure_and_release.rst`) and again, with `--release`, in runs 09 and 10.
 What it closes: the whole sign-off with
 power and IR on a stress window of the workload run, the SRAM views with the
 specification's power, the die-area goal, the shift workload's power and IR,

@@ -59,7 +59,7 @@ estimates.
 | Scan | 32 chains, 8 per group, lengths within 2% | 32 chains of 508 to 509 flops, 0.20% | the same chains, 0.20% | met (own check) |
 | Shift stagger | within 100 ps of 1.25 ns at the flops | 45.1 ps at SS, 28.1 ps at FF | 44.2 ps at SS, 28.7 ps at FF | met (own check) |
 | Static IR, functional stress window | under 3% at 1.25x power (2.4% at the workload) | 1.56% VDD, 1.43% VSS at 31.1 mW | 1.57% VDD, 1.45% VSS at 31.0 mW | met, estimate |
-| Power, same-bucket phase | recorded beside the stress window | 23.9 mW (96.7 to 1,236.5 ns, `make same-bucket`, runs 09 and 10) | 23.8 mW (the same phase, `make eco-same-bucket`, run 10) | below the stress window in both, which sign-off's IR covers |
+| Power, same-bucket phase | recorded beside the stress window | 23.9 mW (96.7 to 1,236.5 ns, `flc-same-bucket`, run 09 by hand and run 10 by `make same-bucket`) | 23.8 mW (the same phase, `make eco-same-bucket`, run 10) | below the stress window in both, which sign-off's IR covers |
 | Static IR, shift | as above | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off); 0.68% and 0.93% by the own script | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off, `flc-eco-shift`); 0.67% and 0.92% by the own script | met, estimate |
 | SRAM power | 2.0, 1.6, 0.8 mW accessed every cycle, 0.05 mW idle in shift | generated views give exactly these; 0.051 mW a macro in shift | the same views | met |
 | SRAM clock lead | about 60 ps ahead of the group's flops | 63.5 ps for one in-flight SRAM, 42 to 46 ps for the other and the directory, -39 to +34 ps for the bucket SRAMs (SS) | clock tree frozen from 1.0 | not met; no path needs it |

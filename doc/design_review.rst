@@ -172,9 +172,9 @@ rules that the RTL patch has; the plan now states them.
      - ``model/flc_pipeline.m`` (assertion "kept event still finds a way held", read and write never in one cycle)
    * - E4
      - Runs of one key in turn with another key of its set: the event of the same key right behind a lookup that sees a held way waits one cycle, which flips the run's parity, so runs of three take six cycles a run, as in release 1.0.
-     - low
-     - None. The requirement's rates are for runs of one event and for one long run, and both hold. The plan's claim is corrected.
-     - Not measured by the bench. Open.
+     - medium
+     - Release 1.1 closed this with "None" on a reading of the requirement's rates as covering only runs of one event and one long run. That reading is withdrawn: a run of r events is one change of bucket and r-1 events that stay in the open bucket, so it may take 2 + (r-1) cycles. Release 1.2 removes the early block with the follower register, and runs of three take four cycles. Runs of two and four take four and six cycles in every release, because a new key enters only behind an empty stage 2 in an odd cycle, and stay open (``signoff/pending``).
+     - ``+test=workload`` of the release 1.2 bench (``run_<r>_same_set`` and ``run_<r>_other_set`` for r = 2, 3, 4, judged as goals in sign-off of release 1.2).
    * - E5
      - The pipeline model had one key and no directory, so the bypass behind a constant there would check nothing. The bench's figure covered runs of one only.
      - medium
@@ -186,10 +186,10 @@ rules that the RTL patch has; the plan now states them.
      - The keep drives four flops only. Its slack is taken from the ECO layout.
      - sign-off of run 09: the worst setup path of release 1.1, +19.4 ps at SS, runs from ``u_directory.s2[0]`` to ``u_directory.s3[104]`` (stage 2 into stage 3); the plan gave the stage 3 flops +76.2 ps in release 1.0
    * - E7
-     - (bench) Buckets of any sets that fill in consecutive slots hold the pipeline while the first descriptor goes out: 2.125 to 2.188 cycles per event if two to four keys fill together.
-     - low
-     - None. This is the descriptor stream, not the set, and happens with the keys in different sets too. The bench spreads the fills so that the patterns measure the set rule.
-     - Not judged. Open.
+     - (bench) Buckets of any sets that fill in consecutive slots hold the pipeline while the first descriptor goes out: 2.125 to 2.188 cycles per event if two to four keys fill together, and 2.234 for sixteen keys of different sets.
+     - high
+     - Release 1.1 spread the fills in its bench, so no judged figure showed this. Release 1.2 frees the snapshot register at the hand-over and sends descriptors from the in-flight store through a send queue, and every pattern takes 2.000.
+     - ``+test=workload`` of the release 1.2 bench, plain round robin from empty buckets (two, three and four keys of one set, two, four and sixteen keys of different sets), failing above 2.0.
    * - E8
      - (bench) Release 1.0's ``+test=resets`` fails at 6 of 16 seeds: stale completions go on while ``CPL_DROPPED`` is read, and the expected value is taken before the read reaches the core.
      - low
@@ -231,3 +231,82 @@ only the checkerboard finds.
      - Both in-flight record SRAMs are enabled in every cycle. In a cycle with no snapshot write and no completion read they read the row of the entry named by the last completion's tag.
      - The read data are used only by the notice walk, from the read that starts it until its last notice, and during a walk the extra reads return the same row. The completion port stays not ready from the acceptance of a completion until its entry is released, so the tag that addresses the read holds. The entry stays busy until after its last notice, so no snapshot writes that row, and a snapshot write in the same cycle is a write and leaves the read data alone. Outside a walk the read data are not used. In BIST the wrapper takes its chip enable from the BIST port, and in scan shift it holds it low.
      - Power. Both macros are accessed in every functional cycle instead of about once per stripe and notice walk, which a power or IR analysis with the access energies of the specification, section Memories, or a supply current measurement would show.
+
+Release 1.2: the send queue and the follower register
+-----------------------------------------------------
+
+The change plan of release 1.2 was reviewed by a reviewer who had no part in
+it and read only the specification, the interface and the plan, working
+cases by hand. Most findings were rules that the plan left unstated and that
+the RTL patch has; the plan now states them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - G1
+     - A new key's first event is kept in stage 2 with three more events of its key behind it. If the follower register loaded whenever stage 1 held an event of the kept key, the third event would overwrite the second and its page would be lost.
+     - high
+     - The follower register loads only when empty, the event queue's head waits while it is full, and the follower enters stage 2 ahead of the queue.
+     - ``+test=cases`` (kept event with one, two and three followers)
+   * - G2
+     - A keep in a cycle in which a snapshot waiting for an entry freezes the pipeline would put the follower in two places; a block on every operation would also block the kept event's own eviction; the follower's valid flag needs a reset.
+     - medium
+     - The follower loads only without a freeze, only ageing and flush operations wait for it, and core reset clears it.
+     - ``+test=cases`` (the same with the in-flight entries used up)
+   * - G3
+     - The plan's priority table, read literally, let the stripe issue hold the SRAM read data while waiting on ``desc_ready``, so a notice walk could wait on ``desc_ready``; a back-end that holds ``desc_ready`` low until its completion is taken would deadlock.
+     - medium
+     - The stripe issue gives the read data up once every beat register is full and reads its row again when one frees.
+     - ``+test=cases`` (``desc_ready`` held low during a walk)
+   * - G4
+     - The five beats go out back to back only if the read again and the beat load each take one cycle; a register added on either path would open a gap while ``desc_ready`` stays high. The paths from the in-flight SRAMs to the beat registers are new.
+     - medium
+     - The plan forbids a register stage on these paths without a fourth beat register. Their slack is taken from the ECO layout.
+     - bench-wide check of back-to-back beats; sign-off slack of release 1.2
+   * - G5
+     - A flush while flushed stripes sit in the send queue with ``desc_ready`` low: ``STATUS.flush_busy`` could read 0 before the last flushed descriptor was sent.
+     - medium
+     - A count of queued flushed stripes, the held snapshot and the beat registers' flush flags keep the bit high until the last beat of the last flushed descriptor transfers.
+     - ``+test=cases`` (flush with a full send queue)
+   * - G6
+     - "In flight" had two meanings: if ``STATUS`` left out queued stripes, BIST could start with stripes queued and later send its test patterns as descriptors.
+     - medium
+     - ``STATUS`` counts every entry taken. A stripe is in flight, for its completion, once its descriptor's last beat has transferred; the interface says so.
+     - ``+test=cases`` (completion for a queued stripe dropped, ``STATUS`` count)
+   * - G7
+     - Snapshots now transfer two cycles apart; if the next free tag moved on a cycle late, two stripes would take one entry.
+     - medium
+     - The store chooses its next free entry from entries neither busy nor just reserved, so a snapshot may transfer in every cycle.
+     - ``+test=workload`` (fills in consecutive slots), ``+test=cases`` (fill then flush of one key)
+   * - G8
+     - If the unsent flag cleared at the first read, an early completion could free the entry while the descriptor still needed its row.
+     - low
+     - The flag clears at the transfer of the descriptor's last beat.
+     - ``+test=cases``
+   * - G9
+     - Each descriptor read during a notice walk costs the walk about seven cycles.
+     - low
+     - None. The rates assume free entries; the plan states the cost.
+     - Not measured.
+   * - G10
+     - About 780 new flops, most of them at the east end, would lengthen the chains of one scan group by about 20% against the 2% target.
+     - medium
+     - The ECO spreads the new flops over the four groups and the own chain check holds the 2% target.
+     - own chain check on the release 1.2 layout
+   * - G11
+     - The plan's flop figures did not add up and the queue depth was fixed at 48.
+     - low
+     - Figures corrected; the queue depth follows ``INFLIGHT_ENTRIES``.
+     - Not a test.
+   * - G12
+     - Smaller points left open: the row of a read again, the reset of each new control flop, ``STRIPES`` on the ``desc_last`` transfer, BIST and the read data flags, and the documents to update.
+     - low
+     - The plan and the specification state them. BIST runs only with no entry taken, so no read data flag is in use when it starts.
+     - ``+test=bist``, ``+test=resets``
+

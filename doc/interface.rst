@@ -13,8 +13,9 @@ Every stream uses valid and ready. A transfer happens in a cycle of
 unchanged until the transfer, and ready may rise and fall freely. Every
 functional input and output is registered next to its pin, so no output
 depends combinationally on an input. The one exception to the register at the
-pin is ``desc_data`` with ``desc_last``, which pass one multiplexer after two
-beat registers that serve the pins in turn.
+pin is ``desc_data`` with ``desc_last``, which pass one multiplexer after the
+beat registers that serve the pins in turn (two in releases 1.0 and 1.1,
+three in release 1.2).
 
 Ports
 -----
@@ -314,13 +315,20 @@ by the parameter ``INFLIGHT_ENTRIES`` within 48 to 64, tags ``{generation,
 entry}``, where the generation counts each reuse of an entry modulo 4 and
 starts at 0 after a core reset). While no entry is free, the full bucket waits and holds the
 intake. The descriptor is sent on ``desc_*``, five beats back to back while
-``desc_ready`` stays high.
+``desc_ready`` stays high, and descriptors go out in the order the stripes
+took their entries. In release 1.2 a stripe waits for its descriptor in a
+send queue of the block, so many stripes may take entries before their
+descriptors go out. ``STATUS`` counts every entry that is taken, whether its
+descriptor has gone out or not.
 
 Completion. A completion whose tag is in flight is accepted and produces one
 notice per record of the stripe, in record order, with ``last`` on the final
 one. The entry is freed when its last notice transfers. A completion whose
 tag is not in flight (entry free, or another generation) is dropped with no
-notice and counted in ``CPL_DROPPED``. The block accepts the next completion
+notice and counted in ``CPL_DROPPED``. In release 1.2 a stripe is in flight
+only once the last beat of its descriptor has transferred, and a completion
+that names a stripe still waiting for its descriptor is dropped in the same
+way. The block accepts the next completion
 only after the last notice of the previous one has transferred.
 
 Notice actions. Each record of a stripe keeps a state that the events applied
@@ -345,13 +353,51 @@ on each other.
 
 Throughput. With ``desc_ready`` and ``notice_ready`` high and free entries, the
 block accepts one event per cycle while consecutive events go to the same
-open bucket. When consecutive events go to different buckets, release 1.1
-accepts one event per two cycles, also when the buckets share a directory set
-(1.1 takes 2.000 cycles an event for one to four keys of one set in turn);
-release 1.0 does so only without set conflicts, and takes 3.851 cycles an event
-for two keys of one set in turn (4.000 for two to four keys by the release 1.1
-bench). In both releases an ageing or flush operation waits while a key of its
-set is in the pipeline.
+open bucket. When consecutive events go to different buckets, the rates of
+each release are as in the table (cycles per event, and cycles per run for
+runs of one key in turn with another key). An ageing or flush operation waits
+while a key of its set is in the pipeline in every release.
+
+.. list-table:: Rates by release (release 1.2 bench)
+   :header-rows: 1
+
+   * - Pattern
+     - Limit
+     - 1.0
+     - 1.1
+     - 1.2
+   * - keys of different sets in turn
+     - 2
+     - 2.000 to 2.234
+     - 2.000 to 2.234
+     - 2.000
+   * - two to four keys of one set in turn
+     - 2
+     - 4.000 to 4.094
+     - 2.000 to 2.188
+     - 2.000
+   * - runs of 2 (same set, other set)
+     - 3
+     - 6, 4
+     - 4, 4
+     - 4, 4
+   * - runs of 3
+     - 4
+     - 6, 4
+     - 6, 4
+     - 4, 4
+   * - runs of 4
+     - 5
+     - 8, 6
+     - 6, 6
+     - 6, 6
+
+The higher figures of releases 1.0 and 1.1 across buckets come from buckets
+that fill in consecutive slots, which wait for the descriptor ahead of them.
+In release 1.2 an event across buckets waits only while every in-flight entry
+is taken, by stripes whose descriptors wait on ``desc_ready`` or whose
+completions have not come. Runs of an even length miss their rate in every
+release.
 
 Requests that meet
 ------------------

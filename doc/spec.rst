@@ -145,33 +145,72 @@ bucket enters stage 1 in an odd cycle, so both of its reads land in odd cycles
 and its write-back in an even one. Across buckets the block therefore takes one
 event per slot, which is the stated rate of one event per two cycles.
 
-.. list-table:: Across-bucket rate by release, cycles per event at steady state in the workload run
+.. list-table:: Rates by release at steady state in the workload run, cycles per event across buckets and cycles per run for runs of one key (release 1.2 bench on each release's RTL)
    :header-rows: 1
 
    * - Pattern
+     - Limit
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - one key a directory set, in turn
-     - 1.957 (release bench, run 08); 2.000 (release 1.1 bench on the release RTL)
+     - 2
      - 2.000
-   * - two keys of one set, in turn
-     - 3.851 (release bench, run 08); 4.000 (release 1.1 bench on the release RTL)
      - 2.000
-   * - three keys of one set, in turn
-     - 4.000 (release 1.1 bench on the release RTL)
      - 2.000
-   * - four keys of one set, in turn
-     - 4.000 (release 1.1 bench on the release RTL)
+   * - two, three and four keys of one set in turn, fills spread
+     - 2
+     - 4.000
      - 2.000
+     - 2.000
+   * - two, three and four keys of one set in turn from empty buckets, fills together
+     - 2
+     - 4.062, 4.083, 4.094
+     - 2.125, 2.167, 2.188
+     - 2.000
+   * - 2, 4 and 16 keys of different sets in turn from empty buckets
+     - 2
+     - 2.125, 2.188, 2.234
+     - 2.125, 2.188, 2.234
+     - 2.000
+   * - runs of 2, in turn with a key of the same set or another set
+     - 3
+     - 6, 4
+     - 4, 4
+     - 4, 4
+   * - runs of 3, same set or another set
+     - 4
+     - 6, 4
+     - 6, 4
+     - 4, 4
+   * - runs of 4, same set or another set
+     - 5
+     - 8, 6
+     - 6, 6
+     - 6, 6
 
 Release 1.0 holds a new key's event at stage 1 while another key of its set is
 at stages 3 and 4, so keys of one set sent in turn take two slots an event.
 Release 1.1, a functional ECO of release 1.0 (``doc/release_1_1.rst``), drops
-that rule and gives stage 2 a way bypass from stages 4 and 5, so every pattern
-above takes one slot an event. Its figures come from sign-off's workload run of
-the release 1.1 bench (run 09). Release 1.1 still holds an ageing or flush
-operation while a key of its set is at stages 3 and 4, and runs of three events
-of one key in turn with another key of the set take six cycles a run.
+that rule and gives stage 2 a way bypass from stages 4 and 5. Release 1.2, a
+functional ECO of release 1.1 (``doc/release_1_2.rst``), frees the snapshot
+register as soon as the in-flight store takes the snapshot and sends
+descriptors from the store through a send queue, so buckets that fill in
+consecutive slots no longer stop the pipeline, and lets an event of the same
+key follow an event that stage 2 may keep. Release 1.1's bench gave 2.000 for
+one to four keys of one set with their fills spread (run 09).
+
+In release 1.2 an event across buckets waits for a stripe only while no
+in-flight entry is free. Every entry is then taken by a stripe that waits
+either for its descriptor to go out, which takes five cycles a stripe while
+``desc_ready`` is high, or for its completion from the back-end. With at most
+one stripe per 16 insertions, the first happens only in a burst of more than
+48 stripes or while ``desc_ready`` is held low. An ageing or flush operation
+still waits while a key of its set is at stages 3 and 4, as in release 1.1.
+
+Runs of an even number of events keep the extra slot described below in every
+release: a run of two takes four cycles and a run of four six, where the
+requirement's rates give three and five. This is an open miss.
 
 Consecutive events of one bucket form a run. Only the first event of a run
 reads the directory and the row. The others take the directory word from the
@@ -195,8 +234,8 @@ that one event's write never undoes a newer change to another way of its set.
 When the pending write of one bucket and the write-back of the next bucket's
 event would need the same even cycle, the next bucket's event is held for one
 slot. A run of an even
-number of events followed by another bucket therefore costs one extra slot.
-The stated rates are for runs of one event and for one long run.
+number of events followed by another bucket therefore costs one extra slot,
+so runs of two and four miss the requirement's rates (see the table above).
 
 The case below lost a page before the forwarding from the pending register and
 the hold. Events X1 and X2 go to bucket X, Y to bucket Y and X3 to X again.
@@ -284,10 +323,17 @@ hold those bits, so the 512-bit row never converges on one spot.
 Stripes and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Stripe issue takes the tag offered on ``free_tag``, hands the snapshot to the
-in-flight store and sends the five descriptor beats. Back-pressure runs one way
-only. A full in-flight table or a stalled descriptor stream keeps the snapshot
-waiting in stage 5, which stops the pipeline and then the intake. Completions
+Stripe issue takes the tag offered on ``free_tag`` and hands the snapshot to
+the in-flight store, which writes its records to the record SRAMs. In release
+1.2 the snapshot register is then free, and the tag waits in a send queue with
+one place for each entry. The stripe at the head of the queue is sent as five
+descriptor beats, the header from the entry's key and count and the record
+beats from one read of the entry's SRAM row, through three beat registers.
+Releases 1.0 and 1.1 send the beats from the snapshot register, which stays
+busy until its last record beat is in a beat register. Back-pressure runs one
+way only. A full in-flight table keeps the snapshot waiting in stage 5, which
+stops the pipeline and then the intake. In releases 1.0 and 1.1 a stalled
+descriptor stream does the same at once. Completions
 and notices never wait on the intake, and the cache must drive ``notice_ready``
 independently of ``dirty_ready`` and ``inval_ready`` (interface page, section
 Normal operation), so the two sides cannot wait on each other.
@@ -381,9 +427,13 @@ high, and all its other bits hold. Note that this makes the action the one
 field that can change while a notice waits on ``notice_ready``. The entry is
 freed when its last notice transfers.
 
-The in-flight SRAMs see only the snapshot write and the completion read, one
-each per stripe. When both fall in one cycle, the completion read waits one
-cycle. This wait is bounded and does not depend on the intake.
+In releases 1.0 and 1.1 the in-flight SRAMs see only the snapshot write and
+the completion read, one each per stripe. When both fall in one cycle, the
+completion read waits one cycle. In release 1.2 the stripe issue also reads
+each stripe's row for its descriptor, ahead of the notice walk, and the walk
+reads its row again after each such read. The walk then waits at most while
+descriptors stream back to back, and never on ``desc_ready`` alone. None of
+these waits depends on the intake.
 
 The interface page states the resulting rule for the cache, that a notice
 which transfers in cycle T reflects every event accepted in cycle T-7 or

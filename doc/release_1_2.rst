@@ -1,0 +1,215 @@
+Release 1.2: send queue and follower register
+=============================================
+
+Release 1.1 keeps one event per two cycles across buckets only while the
+buckets that fill lie far apart in time, and loses a cycle in runs of one key
+in turn with another key of its set. Release 1.2 removes both causes. It is a
+functional ECO of release 1.1's routed database, with its RTL and bench changes
+as patches in ``eco/`` applied after release 1.1's.
+
+Where release 1.1 stalls
+------------------------
+
+Fill bursts (design review E7). A bucket that reaches 16 records is
+snapshotted in stage 5 into the stripe issue's one snapshot register, which
+hands it to the in-flight store and then sends it as five descriptor beats. The
+register is free again only once its last record beat is in a beat register,
+five or six cycles after the load. A second full row that reaches stage 5
+before then finds the register busy and freezes the whole bucket pipeline
+(``need_snap5 & snap_busy``). With n keys sent in plain round robin from empty
+buckets, all n buckets fill in consecutive slots once every 16n events, so the
+second to the n-th fill each wait for the descriptor ahead of them: two slots
+each, which gives 2.125 cycles per event for two keys and 2.188 for four.
+The stall does not depend on the sets of the keys. The descriptor stream
+itself has room to spare, since a stripe needs five beats and the pipeline
+makes at most one stripe per 16 events, that is per 32 cycles across buckets.
+Only the one snapshot register makes a burst wait.
+
+Runs of one key (design review E4). Release 1.1 lets an event of a new key
+enter behind another key of its set and keeps it in stage 2 for one slot when
+it must evict while the bypass holds a way. The keep is decided from the
+directory's read data late in the cycle, too late for the event queue's
+ready. So an event of the same key may not enter directly behind an event
+that stage 2 may keep, which is every new-key event that sees another key of
+its set at stages 4 or 5 (``hold2_early``). In runs of three of one key in
+turn with another key of its set, the second event of every run waits one
+cycle, which moves the run's last event to an even cycle and the next key to
+the following slot: six cycles a run instead of four.
+
+Runs of even length. A new key enters only in an odd cycle and only behind an
+empty stage 2, so a run of two takes four cycles and a run of four six,
+against three and five by the requirement's rates (one change of bucket, then
+one cycle for each event that stays in the open bucket). The rule comes from
+the write-back: the last event of an even run reaches stage 6 in an odd cycle
+and waits in the pending result for the next even one, and the next bucket's
+first result would overwrite it there. Release 1.2 does not change this (see
+below).
+
+The change
+----------
+
+Send queue. The snapshot register is freed as soon as the in-flight store
+takes the snapshot, because the store already writes the records to its
+SRAMs. The stripe's tag and reason join a send queue in the stripe issue, and
+the descriptor is built from the store: the header from the entry's key and
+count flops, and the four record beats from one read of the entry's row in
+both record SRAMs, whose read data hold until the next read. The queue has
+one place for each in-flight entry (48), because every queued stripe holds an
+entry, so the queue can never be the reason that a snapshot waits. A burst of
+n fills now takes n entries in consecutive slots and the descriptors follow at
+five beats each.
+
+Three beat registers replace two. A notice walk may take the SRAM read data
+while the stripe issue waits with every beat register full (``desc_ready``
+low), and the stripe issue reads the row again when a register frees. With
+three registers that second read lands before the pins need the beat, so the
+five beats of a descriptor still go out back to back while ``desc_ready``
+stays high.
+
+.. list-table:: Use of the in-flight SRAMs, in order of priority
+   :header-rows: 1
+
+   * - Access
+     - When
+     - Per stripe
+   * - read again for the descriptor
+     - a notice walk took the read data and a beat register is free
+     - rare
+   * - snapshot write
+     - the in-flight store takes a snapshot
+     - one
+   * - read for the descriptor (with the header load)
+     - a stripe heads the send queue and a beat register is free
+     - one
+   * - notice walk read, or its read again
+     - the stripe issue neither starts nor holds read data that it still needs
+     - one, and one more after each descriptor read during the walk
+
+The stripe issue holds the read data only while it has a record beat still
+to load and a free beat register. With every register full it gives the data
+up, and it reads the row again (the row of the stripe it is sending, which
+stays at the head of the queue until its last record beat is loaded) when a
+register frees. Any read by the stripe issue spoils the walk's data, and the
+walk reads its row again. A notice walk therefore waits while descriptors
+stream back to back, at most for the stripes in the queue, and no longer than
+a few cycles once ``desc_ready`` is low. Notices never wait on ``desc_ready``
+itself. A descriptor's first read goes ahead of the walk and spoils its data,
+and the walk reads its row again once the descriptor's last record beat is
+loaded, two cycles before its next notice. So each descriptor that falls into
+a walk costs it about seven cycles, and while descriptors stream back to back
+the walk sends nothing. A burst of n fills can thus delay the notices by up
+to 5n cycles. The interface's rates assume free entries. Where the back-end
+completes faster than the notices go out, for example one event a cycle into
+one bucket with completions returning at once, the entries now free about
+seven cycles later per stripe than in release 1.1, and the 48 entries take
+longer to run out than any bench pattern lasts.
+
+Both the read again and the beat load have no cycle to spare: the request
+comes from flops in the cycle after the transfer that frees the register, and
+the read data go straight into the beat register. Neither path may take a
+register stage unless a fourth beat register is added.
+
+Snapshots may now transfer two cycles apart. The in-flight store already
+chooses its next free entry from the entries that are neither busy nor just
+reserved, so a snapshot may transfer in every cycle.
+
+A stripe is in flight once the last beat of its descriptor has transferred.
+A completion for a stripe whose descriptor has not gone out in full is
+dropped and counted like any completion whose tag is not in flight. The store
+keeps one flag per entry for this, set when the snapshot transfers and
+cleared by the transfer of the descriptor's last beat, and each beat register
+carries the entry of its stripe for that. ``STATUS`` and the
+``mbist_en`` rule still count every entry that is taken, queued or sent.
+
+``STATUS.flush_busy`` stays high while any flushed stripe is held, queued or
+partly sent. A count rises when a flushed stripe joins the queue and falls
+when its last record beat is loaded, and each beat register carries a flush
+flag until its beat transfers. ``STRIPES`` still counts on the ``desc_last``
+transfer.
+
+Follower register. The early block on an event of the same key is removed.
+Such an event always enters, and if stage 2 keeps the event ahead of it, it
+waits in a follower register (record, sequence number and kind; its key is
+that of the kept event) and enters stage 2 when the kept event leaves, ahead
+of anything in the event queue. The register loads only when it is empty and
+only in a cycle without a freeze, and core reset clears it. While it is full,
+the event queue's head waits and no ageing or flush operation enters. A kept
+event costs its own slot as before, and its follower no more. The kept event's
+own eviction is not an operation and goes ahead as in release 1.1.
+
+.. list-table:: Flops added
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - What
+   * - Stripe issue
+     - 528
+     - send queue (48 x 10), its head, pointers and count, the tag of a new stripe, flush count
+   * - Stripe issue
+     - 168
+     - third beat register with its flags, the entry of each beat, three-way pointers and their copies, read data flag
+   * - In-flight store
+     - 49
+     - one flag per entry for a descriptor not yet read, the walk's read data flag
+   * - Directory
+     - 42
+     - follower register
+   * - Stripe issue
+     - -9
+     - the snapshot's tag and hand-over flag, no longer needed
+
+That is 778 flops by the RTL. Synthesis of the patched copy gives 809 more
+registers and 3,155 more cells than release 1.1's resynthesis (68,782 against
+65,627 cells). The header
+shares the 48-way selection of key and count with the notice walk, since a
+walk never starts in a cycle that loads a header.
+
+Paths that the change lengthens
+-------------------------------
+
+.. list-table:: Release 1.1 layout, sign-off database and SS parasitics of run 10, functional mode, worst setup slack from OpenSTA
+   :header-rows: 1
+
+   * - Path
+     - Slack in release 1.1
+     - Change
+   * - into the in-flight SRAMs' chip enable
+     - +56.7 ps
+     - the completion check also reads the entry's unsent flag, and the enable ORs two more requests
+   * - into the notice walk's key and count
+     - +64.9 ps
+     - one 2:1 level ahead of the 48-way selection (header or walk)
+   * - into the beat registers
+     - +95.0 ps
+     - the source is the SRAM read data and the shared selection, no longer the snapshot register
+   * - into the stage 2 fields (kind, record, sequence number, follower flag)
+     - +197 to +298 ps
+     - the late keep condition now selects them; it reaches stage 2's valid flag with +206 ps
+   * - into the completion check
+     - +89.0 ps
+     - waits also while the stripe issue reads
+   * - into the descriptor pins
+     - +86.3 ps
+     - one AND-OR of three beat registers instead of a 2:1 multiplexer
+
+What stays open
+---------------
+
+Runs of even length keep their release 1.1 cost. Ending it needs a second
+pending write: the last row of an even run (512 bits in the insert network)
+must wait a cycle while the next bucket's first result takes the row
+register, and every row read would compare against both. That is a change to
+the insertion loop's neighbourhood and to the directory's forwarding, which
+we leave out of this ECO.
+
+A cheaper way exists but changes the slot rule itself. If a new key could
+enter in either cycle, and stage 1 kept a short table of the cycles in which
+the two SRAMs are already taken, a run of r events followed by the next
+bucket r+1 cycles later never puts a read and a write of one SRAM in the same
+cycle for r = 3 and 4, and for r = 2 only the directory write would slip one
+cycle, while its word still sits in the pending result. Runs would then keep
+their rates with no extra storage. We leave that for a later release too.
+
+The bench prints the run-length figures and sign-off judges them as goals,
+so the runs of two and four miss at sign-off and are listed as open.

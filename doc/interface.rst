@@ -326,9 +326,8 @@ notice per record of the stripe, in record order, with ``last`` on the final
 one. The entry is freed when its last notice transfers. A completion whose
 tag is not in flight (entry free, or another generation) is dropped with no
 notice and counted in ``CPL_DROPPED``. In release 1.2 a stripe is in flight
-only once the last beat of its descriptor has transferred, and a completion
-that names a stripe still waiting for its descriptor is dropped in the same
-way. The block accepts the next completion
+from the cycle in which the last beat of its descriptor transfers, and a
+completion that comes before that cycle is dropped in the same way. The block accepts the next completion
 only after the last notice of the previous one has transferred.
 
 Notice actions. Each record of a stripe keeps a state that the events applied

@@ -113,12 +113,14 @@ Snapshots may now transfer two cycles apart. The in-flight store already
 chooses its next free entry from the entries that are neither busy nor just
 reserved, so a snapshot may transfer in every cycle.
 
-A stripe is in flight once the last beat of its descriptor has transferred.
-A completion for a stripe whose descriptor has not gone out in full is
-dropped and counted like any completion whose tag is not in flight. The store
-keeps one flag per entry for this, set when the snapshot transfers and
-cleared by the transfer of the descriptor's last beat, and each beat register
-carries the entry of its stripe for that. ``STATUS`` and the
+A stripe is in flight from the cycle in which the last beat of its
+descriptor transfers. A completion that comes earlier is dropped and counted
+like any completion whose tag is not in flight, however long its check then
+waits. The store keeps one flag per entry for this, set when the snapshot
+transfers and cleared a cycle after the descriptor's last beat, and each beat
+register carries the entry of its stripe. The entry at the pins is registered
+in every cycle, so ``desc_ready`` still reaches only the pointers and the
+valid flags. ``STATUS`` and the
 ``mbist_en`` rule still count every entry that is taken, queued or sent.
 
 ``STATUS.flush_busy`` stays high while any flushed stripe is held, queued or
@@ -147,11 +149,11 @@ own eviction is not an operation and goes ahead as in release 1.1.
      - 528
      - send queue (48 x 10), its head, pointers and count, the tag of a new stripe, flush count
    * - Stripe issue
-     - 168
-     - third beat register with its flags, the entry of each beat, three-way pointers and their copies, read data flag
+     - 174
+     - third beat register with its flags, the entry of each beat and of the beat at the pins, three-way pointers and their copies, read data flag
    * - In-flight store
-     - 49
-     - one flag per entry for a descriptor not yet read, the walk's read data flag
+     - 51
+     - one flag per entry for a descriptor not yet sent, two flags of the completion check, the walk's read data flag
    * - Directory
      - 42
      - follower register
@@ -159,7 +161,7 @@ own eviction is not an operation and goes ahead as in release 1.1.
      - -9
      - the snapshot's tag and hand-over flag, no longer needed
 
-That is 778 flops by the RTL. Synthesis of the patched copy gives 809 more
+That is 786 flops by the RTL. Synthesis of the patched copy gives 809 more
 registers and 3,155 more cells than release 1.1's resynthesis (68,782 against
 65,627 cells). The header
 shares the 48-way selection of key and count with the notice walk, since a

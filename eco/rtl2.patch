@@ -200,7 +200,7 @@ diff -ruN a/rtl/flc_directory.sv b/rtl/flc_directory.sv
                                & (bypass4 | bypass5)));
 diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
 --- a/rtl/flc_inflight.sv	2026-12-23 21:07:05.438470857 +0000
-+++ b/rtl/flc_inflight.sv	2026-12-24 00:46:57.802928473 +0000
++++ b/rtl/flc_inflight.sv	2026-12-24 01:21:00.176573836 +0000
 @@ -3,7 +3,9 @@
  // two 64x256 SRAMs. A new entry also takes the younger events of its key that passed before it began to
  // match, from a shadow of recent broadcasts that the applied sequence numbers retire. A completion
@@ -280,7 +280,7 @@ diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
    // Entries in use
    logic release_valid;
  
-@@ -348,17 +393,20 @@
+@@ -348,18 +393,41 @@
    assign cpl_fire = cpl_valid & cpl_ready;
  
    // Tag check
@@ -300,11 +300,32 @@ diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
 -  assign check_go = check_valid & ~snap_fire;
 -  assign check_hit = check_in_range & entry_busy[check_entry] & entry_live[check_entry] &
 +  assign check_go = check_valid & ~port_taken;
-+  assign check_hit = check_in_range & entry_busy[check_entry] & entry_live[check_entry] & ~entry_unsent[check_entry] &
++  assign check_hit = check_in_range & entry_busy[check_entry] & entry_live[check_entry] & ~check_early &
++                     ~(entry_unsent[check_entry] & ~(send_done & (send_done_entry == check_entry))) &
                       (entry_generation[check_entry] == check_tag[STRIPE_TAG_W-1:ENTRY_W]);
++
++  // A completion may come with its stripe's last beat. One that came earlier stays too early, however long
++  // its check waits. send_done marks the last beat a cycle after its transfer.
++  logic check_first;
++  logic check_early;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      check_first <= 1'b0;
++      check_early <= 1'b0;
++    end else begin
++      check_first <= cpl_fire;
++      if (cpl_fire) begin
++        check_early <= 1'b0;
++      end else if (check_valid && !check_first && send_done && send_done_entry == check_entry) begin
++        check_early <= 1'b1;
++      end
++    end
++  end
    assign read_start = check_go & check_hit;
  
-@@ -392,9 +440,16 @@
+   always_ff @(posedge clk) begin
+@@ -392,9 +460,16 @@
    logic               sram_ce;
    logic [5:0]         sram_addr;
    logic [ROW_W-1:0]   sram_rdata;
@@ -324,7 +345,7 @@ diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
  
    flc_sram_64x256 u_records_low (
      .clk        (clk),
-@@ -430,9 +485,9 @@
+@@ -430,9 +505,9 @@
  
    // Notice walk over the records of the completed stripe
    logic                        walk_active;
@@ -335,7 +356,7 @@ diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
    logic [1:0]                  walk_generation;
    logic                        walk_failed;
    logic [KEY_W-1:0]            walk_key;
-@@ -446,18 +501,27 @@
+@@ -446,18 +521,27 @@
    assign up_is_last = walk_record == walk_last;
    assign up_fire = up_valid & up_ready;
  
@@ -369,7 +390,7 @@ diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
      end
    end
  
-@@ -467,8 +531,8 @@
+@@ -467,8 +551,8 @@
        walk_entry <= check_entry;
        walk_generation <= check_tag[STRIPE_TAG_W-1:ENTRY_W];
        walk_failed <= check_failed;
@@ -382,7 +403,7 @@ diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
        end
 diff -ruN a/rtl/flc_stripe_issue.sv b/rtl/flc_stripe_issue.sv
 --- a/rtl/flc_stripe_issue.sv	2026-12-23 21:07:05.438470857 +0000
-+++ b/rtl/flc_stripe_issue.sv	2026-12-24 00:46:57.802488940 +0000
++++ b/rtl/flc_stripe_issue.sv	2026-12-24 01:19:47.457839281 +0000
 @@ -1,12 +1,16 @@
 -// Stripe issue: holds one snapshot, hands it to the in-flight store, which
 -// names its stripe tag, and sends it as a descriptor of a header and four
@@ -516,7 +537,7 @@ diff -ruN a/rtl/flc_stripe_issue.sv b/rtl/flc_stripe_issue.sv
      end
    end
  
-@@ -112,63 +91,248 @@
+@@ -112,63 +91,256 @@
        snap_seq <= load_seq;
        snap_records <= load_records;
      end
@@ -768,15 +789,23 @@ diff -ruN a/rtl/flc_stripe_issue.sv b/rtl/flc_stripe_issue.sv
    end
 -  assign desc_last = beat_last[read_pointer[0]];
 +
-+  // The stripe is in flight once its last beat has transferred.
++  // The stripe is in flight once its last beat has transferred. The entry at
++  // the pins is registered in every cycle and marked by stripe_sent, so
++  // desc_ready reaches no more flops than before.
++  logic [5:0] pins_entry;
++
 +  always_comb begin
-+    send_done_entry = '0;
++    pins_entry = '0;
 +    for (int r = 0; r < BEAT_REGS; r++) begin
-+      send_done_entry = send_done_entry | (beat_entry[r] & {6{read_pointer[0][r]}});
++      pins_entry = pins_entry | (beat_entry[r] & {6{read_pointer[0][r]}});
 +    end
 +  end
 +
-+  assign send_done = taken & desc_last;
++  always_ff @(posedge clk) begin
++    send_done_entry <= pins_entry;
++  end
++
++  assign send_done = stripe_sent;
  
    assign busy = held;
    assign waiting = snap_valid & ~snap_ready;

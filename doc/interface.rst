@@ -473,7 +473,7 @@ by core reset.
      - ``STATUS``
      - RO
      - 0
-     - bits 6:0 entries in flight, bit 8 ``flush_busy``, bit 9 ``mbist_done``, bit 10 ``mbist_fail``
+     - bits 6:0 entries taken (by stripes queued for their descriptor or in flight), bit 8 ``flush_busy``, bit 9 ``mbist_done``, bit 10 ``mbist_fail``
    * - 0x010
      - ``EVENTS``
      - RO
@@ -559,7 +559,7 @@ not ready from the fourth ``core_clk`` edge after ``mbist_en`` rises. ``mbist_do
 flags, so the memories' test patterns are never taken as buckets, and normal
 operation resumes with all buckets empty. ``mbist_en`` must rise only
 after the cache has stopped both event streams, a flush has ended
-(``STATUS.flush_busy`` low) and ``STATUS`` shows no entry in flight, because
+(``STATUS.flush_busy`` low) and ``STATUS`` shows no entry taken, because
 BIST overwrites the memories that hold the open buckets and the stripes.
 
 Test modes

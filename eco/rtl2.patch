@@ -200,15 +200,15 @@ diff -ruN a/rtl/flc_directory.sv b/rtl/flc_directory.sv
                                & (bypass4 | bypass5)));
 diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
 --- a/rtl/flc_inflight.sv	2026-12-23 21:07:05.438470857 +0000
-+++ b/rtl/flc_inflight.sv	2026-12-24 01:21:00.176573836 +0000
++++ b/rtl/flc_inflight.sv	2026-12-24 02:22:14.924274125 +0000
 @@ -3,7 +3,9 @@
  // two 64x256 SRAMs. A new entry also takes the younger events of its key that passed before it began to
  // match, from a shadow of recent broadcasts that the applied sequence numbers retire. A completion
  // that names a stripe in flight reads the records back and sends one notice per record, whose action
 -// follows the live record state, and also the broadcast, until the notice transfers.
 +// follows the live record state, and also the broadcast, until the notice transfers. The stripe issue
-+// reads a stripe's records back from the same SRAMs to send its descriptor, so the SRAM port serves
-+// the snapshot write first, then the stripe issue, then the notice walk.
++// reads a stripe's records back from the same SRAMs to send its descriptor. The SRAM port serves a
++// descriptor's read again first, then the snapshot write, then a descriptor's first read, then the walk.
  module flc_inflight
    import flc_pkg::*;
  #(

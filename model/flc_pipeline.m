@@ -4,21 +4,41 @@
 -- The sizes are far below the block's, and each run leaves something out. A set has at most two ways
 -- instead of four. A lookup finds at most one other key holding a way (stages 4 and 5 never hold two keys
 -- at once), so two ways give a held way beside a resident bucket, but the victim is never chosen among
--- more than two. Buckets hold two records instead of 16 and a key has two pages. A run has at most four
--- events, and at most three with three keys or with an ageing operation, so with three keys the held way
--- is never one that its own event frees. At most three events lie between acceptance and insertion, where
--- the block allows 16. Age stamps are not kept: the victim of an eviction and the way that an ageing
--- operation takes are picked freely, which allows more than the block does. A flush takes its way in the
--- same manner and is not modelled apart from ageing. The whole pipeline stops while a snapshot waits for
--- its entry, where the block stops once stage 5 holds an event. Descriptors, BIST, the epoch and the
--- per-set ageing summary are left out, and the back-end offers a completion in a step of its own between
--- two cycles.
+-- more than two. Buckets hold two records instead of 16 (one in the run with three entries) and a key
+-- has two pages. A run has at most four events, and at most three with three keys or with an ageing
+-- operation, so with three keys the held way is never one that its own event frees. At most three events
+-- lie between acceptance and insertion (four in one run of the follower register), where the block
+-- allows 16. Age stamps are not kept: the victim of an eviction and the way that an ageing operation
+-- takes are picked freely, which allows more than the block does. A flush takes its way in the same
+-- manner and is not modelled apart from ageing. The whole pipeline stops while a snapshot waits for its
+-- entry (or for a descriptor's second read), where the block stops once stage 5 holds an event. BIST,
+-- the epoch and the per-set ageing summary are left out, and the back-end offers a completion in a step
+-- of its own between two cycles.
+--
+-- Releases 1.0 and 1.1 leave out descriptors and the record SRAMs. A stripe goes to the back-end as it
+-- transfers, the tag check waits in the cycle after a transfer rather than in it, and notices start one
+-- cycle after the check rather than two.
+--
+-- Release 1.2 (SEND_QUEUE) has the send queue, the SRAM port with its held read data, and five beats
+-- through three beat registers. The registers are kept as an in-order list, without their rotating
+-- pointers. They hold no data: a header only names its entry, since its key and count come straight
+-- from the entry flops, and a record beat is checked against its stripe as it loads. Beat b carries
+-- record b-1, and the beats past the bucket's records carry nothing. Stripe reasons and the flush count
+-- are left out. The back-end completes a stripe once its last beat has left, so only a stale tag that
+-- matches a reused entry of the same generation could find a descriptor still unread. No run reaches
+-- that, and the dropping of such a completion is not exercised.
+--
+-- FOLLOWER adds the follower register of release 1.2. Its two larger runs, with four events or with an
+-- ageing operation, leave the send queue off: with it, the first runs past five minutes and the second
+-- takes four.
 
 const
   KEYS: 1;
   SETS: 1;
   WAYS: 1;
   WAY_BYPASS: true;       -- release 1.1, false for release 1.0
+  SEND_QUEUE: false;      -- release 1.2
+  FOLLOWER: false;        -- release 1.2, needs WAY_BYPASS
   PAGES: 2;
   ENTRIES: 2;
   BUCKET_SIZE: 2;
@@ -30,6 +50,8 @@ const
   REFLECT_AGE: 7;         -- a notice must reflect every event at least this many cycles old
   RESET_BUDGET: 1;
   REPEAT_BUDGET: 1;
+  BEAT_REGISTERS: 3;
+  RECORD_BEATS: 4;        -- beat b carries record b-1, if the bucket has one
 
 type
   Key: 0..KEYS-1;
@@ -48,6 +70,10 @@ type
   ShadowSlot: 0..OUTSTANDING_LIMIT-1;
   ShadowFill: 0..OUTSTANDING_LIMIT;
   WorkStage: 3..5;
+  QueueFill: 0..ENTRIES;
+  BeatRegister: 0..BEAT_REGISTERS-1;
+  BeatFill: 0..BEAT_REGISTERS;
+  BeatIndex: 0..RECORD_BEATS;   -- 0 is the header
 
   Op: enum { DIRTY, INVAL, AGE };
   RecordState: enum { NONE, STAYS_DIRTY, DROPPED };
@@ -63,6 +89,23 @@ type
   SeqReg: record
     valid: boolean;
     seq: Seq;
+  end;
+
+  EntryReg: record
+    valid: boolean;
+    entry: Entry;
+  end;
+
+  -- Record SRAM read data
+  ReadData: record
+    pages: array [Slot] of Page;
+    row: Entry;               -- checker only
+  end;
+
+  -- A beat register. Record beats are checked as they load, so their data are not kept.
+  Beat: record
+    entry: Entry;
+    index: BeatIndex;
   end;
 
   IntakeEvent: record
@@ -153,6 +196,7 @@ type
     count: Fill;
     pages: array [Slot] of Page;
     state: array [Slot] of RecordState;
+    unsent: boolean;          -- descriptor not yet read out
     snap_seq: Seq;            -- checker only
     notices_sent: Fill;       -- checker only
   end;
@@ -237,6 +281,28 @@ var
   release_entry: Entry;
   skid: Notice;
   notice_out: Notice;
+  records: array [Entry] of array [Slot] of Page;
+  rdata: ReadData;
+  walk_row: boolean;
+
+  -- stripe issue of release 1.2
+  enqueue: EntryReg;
+  send_queue: array [Entry] of Entry;
+  queue_count: QueueFill;
+  send_head: EntryReg;
+  send_beat: BeatIndex;
+  has_row: boolean;
+  beats: array [BeatRegister] of Beat;
+  beat_count: BeatFill;
+
+  -- directory of release 1.2
+  follower: SeqReg;
+
+  -- checker state of release 1.2
+  send_order: array [Entry] of Entry;
+  order_count: QueueFill;
+  pins_next: BeatIndex;
+  pins_entry: Entry;
 
 -- Event procedures
 
@@ -366,6 +432,7 @@ begin
   e.count := 0;
   undefine e.pages;
   undefine e.state;
+  e.unsent := false;
   undefine e.snap_seq;
   undefine e.notices_sent;
 end;
@@ -378,6 +445,38 @@ begin
   undefine walk_read_done;
   undefine walk_rec;
   undefine walk_key;
+  walk_row := false;
+end;
+
+procedure clear_entryreg(var r: EntryReg);
+begin
+  r.valid := false;
+  undefine r.entry;
+end;
+
+-- The read data are undefined while neither the stripe issue nor the notice walk holds them.
+procedure clear_rdata();
+begin
+  undefine rdata;
+end;
+
+-- Checker: an entry is named by the send queue or the descriptor stream
+function queued(e: Entry): boolean;
+begin
+  if (enqueue.valid & enqueue.entry = e) | (send_head.valid & send_head.entry = e) then
+    return true;
+  end;
+  for i: Entry do
+    if i < queue_count & send_queue[i] = e then
+      return true;
+    end;
+  end;
+  for i: BeatRegister do
+    if i < beat_count & beats[i].entry = e then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- Directory procedures
@@ -546,6 +645,23 @@ begin
   clear_notice(skid);
   clear_notice(notice_out);
 
+  -- Rows of free entries are undefined, so that a read of one fails.
+  undefine records;
+  clear_rdata();
+  clear_entryreg(enqueue);
+  undefine send_queue;
+  queue_count := 0;
+  clear_entryreg(send_head);
+  send_beat := 0;
+  has_row := false;
+  undefine beats;
+  beat_count := 0;
+  clear_seqreg(follower);
+  undefine send_order;
+  order_count := 0;
+  pins_next := 0;
+  undefine pins_entry;
+
   -- The event log restarts with the sequence numbers.
   for s: Seq do
     undefine log[s];
@@ -555,6 +671,8 @@ end;
 
 startstate
 begin
+  assert !FOLLOWER | WAY_BYPASS "the follower register needs the way bypass";
+  assert RECORD_BEATS >= BUCKET_SIZE "a record without a beat";
   for s: SetIndex do
     undefine dir[s];
   end;
@@ -597,11 +715,12 @@ endrule;
 -- that finds nothing due. victim_pick is the victim of an eviction.
 -- The guard leaves out choices that change nothing, and tests the parameters before the state.
 ruleset offer_inval: 0..PAGES; offer_dirty: 0..PAGES; key_pick: Key; notice_ready: boolean;
-        op_pick: 0..OP_BUDGET * (WAYS + 1); victim_pick: Way do
+        desc_ready: boolean; op_pick: 0..OP_BUDGET * (WAYS + 1); victim_pick: Way do
 rule "cycle"
   op_pick <= WAYS + 1 &
   (key_pick = 0 | offer_inval < PAGES | offer_dirty < PAGES | op_pick > 0) &
   (notice_ready | notice_out.valid) &
+  (desc_ready | (SEND_QUEUE & beat_count > 0)) &
   (op_pick = 0 | ops_left > 0) &
   ((offer_inval = PAGES & offer_dirty = PAGES) | events_left > 1 |
    (events_left = 1 & (offer_inval = PAGES | offer_dirty = PAGES))) &
@@ -637,11 +756,39 @@ rule "cycle"
   var n_release_entry: Entry;
   var n_skid: Notice;
   var n_notice_out: Notice;
+  var n_records: array [Entry] of array [Slot] of Page;
+  var n_rdata: ReadData;
+  var n_enqueue: EntryReg;
+  var n_send_queue: array [Entry] of Entry;
+  var n_queue_count: QueueFill;
+  var n_send_head: EntryReg;
+  var n_send_beat: BeatIndex;
+  var n_has_row: boolean;
+  var n_beats: array [BeatRegister] of Beat;
+  var n_beat_count: BeatFill;
+  var n_follower: SeqReg;
   var up: Notice;
   var up_ready: boolean;
   var pipe_moves: boolean;
   var snap_transfer: boolean;
   var sram_busy: boolean;
+
+  -- record SRAM port of release 1.2
+  var room: boolean;
+  var send_start: boolean;
+  var send_reread: boolean;
+  var send_hold: boolean;
+  var send_read: boolean;
+  var header_fill: boolean;
+  var record_fill: boolean;
+  var send_done: boolean;
+  var head_load: boolean;
+  var port_taken: boolean;
+  var read_start: boolean;
+  var walk_reread: boolean;
+  var row_taken: boolean;
+  var walk_row_now: boolean;
+  var accesses: 0..4;
   var accepted: 0..2;
   var unbroadcast: 0..INTAKE_DEPTH + 2;
   var found: boolean;
@@ -709,15 +856,39 @@ begin
   undefine n_release_entry;
   n_skid := skid;
   n_notice_out := notice_out;
+  n_records := records;
+  n_rdata := rdata;
+  n_enqueue := enqueue;
+  n_send_queue := send_queue;
+  n_queue_count := queue_count;
+  n_send_head := send_head;
+  n_send_beat := send_beat;
+  n_has_row := has_row;
+  n_beats := beats;
+  n_beat_count := beat_count;
+  n_follower := follower;
+
+  -- Record SRAM port of release 1.2, in order of priority: the descriptor's second read, the snapshot
+  -- write, the descriptor's first read with its header, the notice walk.
+  room := SEND_QUEUE & beat_count < BEAT_REGISTERS;
+  send_reread := room & send_beat > 0 & !has_row;
+  send_start := room & send_head.valid & send_beat = 0;
+  send_hold := room & send_beat > 0 & has_row;
+  walk_reread := SEND_QUEUE & walking & !walk_row;
 
   ---------------------------------------------------------------- bucket pipeline
-  snap_transfer := snap.valid & free_valid;
+  snap_transfer := snap.valid & free_valid & !send_reread;
+  send_read := send_reread | (send_start & !snap_transfer);
+  port_taken := snap_transfer | send_reread | send_start | send_hold;
   pipe_moves := !snap.valid | snap_transfer;
 
   clear_seqreg(n_applied_reg);
+  -- Release 1.2 hands the stripe to the back-end once its descriptor has left.
   if snap_transfer then
     clear_snapshot(n_snap);
-    at_backend[free_entry] := true;
+    if !SEND_QUEUE then
+      at_backend[free_entry] := true;
+    end;
   end;
 
   -- write-back of the last result in an even cycle
@@ -1052,10 +1223,10 @@ begin
     end;
 
     forward_ok := head.valid & s2.valid & s2.op != AGE & s2.key = ev_key &
-                  (s2.op = DIRTY | (s2.op = INVAL & ev_inval)) & !hold2_early;
+                  (s2.op = DIRTY | (s2.op = INVAL & ev_inval)) & (FOLLOWER | !hold2_early);
     read_ok := slot_odd & !s2.valid & !key_conflict;
-    op_ok := slot_odd & !s2.valid & !set_conflict;
-    event_enter := head.valid & op_pick = 0 & (forward_ok | read_ok);
+    op_ok := slot_odd & !s2.valid & !set_conflict & !follower.valid;
+    event_enter := head.valid & op_pick = 0 & (forward_ok | read_ok) & !follower.valid;
     op_enter := op_pick > 0 & op_ok;
 
     if op_enter then
@@ -1064,24 +1235,33 @@ begin
       enter_set := set_of(ev_key);
     end;
 
-    -- A kept event reads the last result again, and keeps the other fields unless an event enters.
-    if event_enter | op_enter | hold2 then
+    -- A kept event reads the last result again and keeps its other fields. In release 1.2 an event of
+    -- its key that enters behind it waits in the follower register, and follows it out of stage 2.
+    if event_enter | op_enter | hold2 | follower.valid then
       n_s2.valid := true;
       n_s2.kept := hold2;
-      if hold2 then
+      if hold2 | follower.valid then
         n_s2.absorb := true;
       elsif produce5 then
         n_s2.absorb := work[5].set = enter_set;
       else
         n_s2.absorb := result.valid & result.set = enter_set;
       end;
-      if !hold2 then
+      if !hold2 & !follower.valid then
         n_s2.written := set_valid[enter_set];
-      end;
-      if event_enter | op_enter then
         n_s2.set := enter_set;
       end;
-      if event_enter then
+      if hold2 then
+        if event_enter then
+          n_follower := head;
+          n_last_seq := head;
+        end;
+      elsif follower.valid then
+        n_s2.op := log[follower.seq].inval ? INVAL : DIRTY;
+        n_s2.seq := follower.seq;
+        n_s2.forward := true;
+        clear_seqreg(n_follower);
+      elsif event_enter then
         n_s2.op := ev_inval ? INVAL : DIRTY;
         n_s2.key := ev_key;
         n_s2.seq := head.seq;
@@ -1232,10 +1412,22 @@ begin
   end;
 
   clear_snapshot(n_snap_q);
+  clear_entryreg(n_enqueue);
   if snap_transfer then
     n_snap_q := snap;
     n_snap_q.entry := free_entry;
     n_entries[free_entry].busy := true;
+
+    -- The records go to the SRAMs in the transfer cycle, and the tag joins the send queue a cycle later.
+    if SEND_QUEUE then
+      n_records[free_entry] := snap.pages;
+      n_entries[free_entry].unsent := true;
+      n_enqueue.valid := true;
+      n_enqueue.entry := free_entry;
+      assert order_count < ENTRIES "more stripes than entries";
+      send_order[order_count] := free_entry;
+      order_count := order_count + 1;
+    end;
   end;
 
   -- Shadow of recent broadcasts, retired in order by the applied sequence number. A snapshot that
@@ -1264,13 +1456,22 @@ begin
     clear_completion(cpl_port);
   end;
 
-  -- tag check, which waits while a snapshot writes the SRAMs
-  sram_busy := snap_q.valid;
+  -- Tag check, which waits while a snapshot writes the SRAMs. In release 1.2 it also waits while the
+  -- stripe issue holds the SRAM port, and a stripe whose descriptor is still being read is not in flight.
+  if SEND_QUEUE then
+    sram_busy := port_taken;
+  else
+    sram_busy := snap_q.valid;
+  end;
+  walk_row_now := walk_row;
+  read_start := false;
   if cpl_q.valid & !sram_busy then
     clear_completion(n_cpl_q);
-    if entries[cpl_q.entry].busy & entries[cpl_q.entry].generation = cpl_q.generation then
+    if entries[cpl_q.entry].busy & entries[cpl_q.entry].generation = cpl_q.generation &
+       !entries[cpl_q.entry].unsent then
       assert !cpl_q.stale "a completion from no stripe in flight was taken";
       assert !walking "completion taken while notices are still being sent";
+      read_start := true;
       walking := true;
       walk_entry := cpl_q.entry;
       walk_failed := cpl_q.failed;
@@ -1282,6 +1483,9 @@ begin
     end;
   end;
 
+  -- The walk reads its row again after the stripe issue has taken the read data.
+  row_taken := read_start | (walk_reread & !port_taken);
+
   -- next notice from the walker, with this cycle's broadcast applied
   clear_notice(up);
   up_ready := !skid.valid;
@@ -1290,7 +1494,12 @@ begin
     up.entry := walk_entry;
     up.rec := walk_rec;
     up.key := walk_key;
-    up.page := entries[walk_entry].pages[walk_rec];
+    if SEND_QUEUE then
+      assert rdata.row = walk_entry "notice taken from the row of another entry";
+      up.page := rdata.pages[walk_rec];
+    else
+      up.page := entries[walk_entry].pages[walk_rec];
+    end;
     up.last := walk_rec + 1 = entries[walk_entry].count;
     up.failed := walk_failed;
     up.action := to_action(entries[walk_entry].state[walk_rec], walk_failed);
@@ -1303,6 +1512,7 @@ begin
       alias ent: n_entries[n.entry] do
         assert notice_allowed(n) "notice does not reflect an event accepted seven or more cycles before";
         assert n.rec = ent.notices_sent "notice out of record order";
+        assert n.page = ent.pages[n.rec] "notice carries a record of another stripe";
         ent.notices_sent := ent.notices_sent + 1;
         assert n.last = (ent.notices_sent = ent.count) "last flag misplaced";
       end;
@@ -1332,15 +1542,146 @@ begin
     end;
   end;
 
+  if walking & walk_read_done & up.valid & up_ready then
+    if up.last then
+      clear_walk();
+    else
+      walk_rec := walk_rec + 1;
+    end;
+  end;
+
+  -- Read data reach the walk two cycles after its read, unless the stripe issue reads in between.
   if walking then
-    if !walk_read_done then
-      walk_read_done := true;
-    elsif up.valid & up_ready then
-      if up.last then
-        clear_walk();
-      else
-        walk_rec := walk_rec + 1;
+    if SEND_QUEUE then
+      walk_read_done := walk_row_now & !send_read & !read_start;
+      if row_taken then
+        walk_row := true;
+      elsif send_read then
+        walk_row := false;
       end;
+    else
+      walk_read_done := true;
+    end;
+  end;
+
+  ---------------------------------------------------------------- stripe issue of release 1.2
+  if SEND_QUEUE then
+    -- descriptor beat at the pins
+    if beat_count > 0 & desc_ready then
+      alias b: beats[0] do
+        assert entries[b.entry].busy & entries[b.entry].live "descriptor of a free entry";
+        if b.index = 0 then
+          assert pins_next = 0 "header inside a descriptor";
+          assert order_count > 0 & send_order[0] = b.entry "descriptor out of snapshot order";
+          for i: Entry do
+            if i + 1 < order_count then
+              send_order[i] := send_order[i + 1];
+            end;
+          end;
+          order_count := order_count - 1;
+          undefine send_order[order_count];
+          pins_entry := b.entry;
+        else
+          assert b.entry = pins_entry & b.index = pins_next "beat of another descriptor";
+        end;
+        if b.index = RECORD_BEATS then
+          at_backend[b.entry] := true;
+          pins_next := 0;
+          undefine pins_entry;
+        else
+          pins_next := b.index + 1;
+        end;
+      end;
+      for i: BeatRegister do
+        if i + 1 < beat_count then
+          n_beats[i] := beats[i + 1];
+        end;
+      end;
+      n_beat_count := beat_count - 1;
+      undefine n_beats[n_beat_count];
+    end;
+
+    -- beat register load, the header with the first read and the records from the read data
+    header_fill := send_start & send_read;
+    record_fill := send_hold;
+    if header_fill | record_fill then
+      alias nb: n_beats[n_beat_count] do
+        nb.entry := send_head.entry;
+        nb.index := send_beat;
+      end;
+      n_beat_count := n_beat_count + 1;
+      if record_fill then
+        assert rdata.row = send_head.entry "descriptor loads the row of another entry";
+        if send_beat <= BUCKET_SIZE then
+          if send_beat <= entries[send_head.entry].count then
+            assert rdata.pages[send_beat - 1] = entries[send_head.entry].pages[send_beat - 1]
+              "descriptor carries a record of another stripe";
+          end;
+        end;
+      end;
+      if send_beat = RECORD_BEATS then
+        n_send_beat := 0;
+      else
+        n_send_beat := send_beat + 1;
+      end;
+    end;
+
+    send_done := record_fill & send_beat = RECORD_BEATS;
+    if send_done then
+      assert n_entries[send_head.entry].unsent "descriptor read out twice";
+      n_entries[send_head.entry].unsent := false;
+    end;
+
+    -- send queue and its head
+    head_load := !send_head.valid | send_done;
+    if head_load then
+      if queue_count > 0 then
+        n_send_head.valid := true;
+        n_send_head.entry := send_queue[0];
+        for i: Entry do
+          if i + 1 < queue_count then
+            n_send_queue[i] := send_queue[i + 1];
+          end;
+        end;
+        n_queue_count := queue_count - 1;
+        undefine n_send_queue[n_queue_count];
+      elsif enqueue.valid then
+        n_send_head := enqueue;
+      else
+        clear_entryreg(n_send_head);
+      end;
+    end;
+    if enqueue.valid & !(head_load & queue_count = 0) then
+      assert queue_count < ENTRIES "send queue overflow";
+      n_send_queue[n_queue_count] := enqueue.entry;
+      n_queue_count := n_queue_count + 1;
+    end;
+
+    -- record SRAM read, whose data hold until the next read
+    accesses := 0;
+    if snap_transfer then
+      accesses := accesses + 1;
+    end;
+    if send_read then
+      accesses := accesses + 1;
+    end;
+    if row_taken then
+      accesses := accesses + 1;
+    end;
+    assert accesses <= 1 "two accesses to the record SRAMs in one cycle";
+    if send_read then
+      n_rdata.pages := records[send_head.entry];
+      n_rdata.row := send_head.entry;
+      n_has_row := true;
+    elsif row_taken then
+      n_rdata.pages := records[walk_entry];
+      n_rdata.row := walk_entry;
+    end;
+    if !send_read & (row_taken | send_done) then
+      n_has_row := false;
+    end;
+    if !n_has_row & !walk_row then
+      undefine n_rdata;
     end;
   end;
 
@@ -1348,6 +1689,10 @@ begin
   if release_valid then
     alias ne: n_entries[release_entry] do
       assert ne.live & ne.notices_sent = ne.count "entry released before its last notice";
+      if SEND_QUEUE then
+        assert !ne.unsent & !queued(release_entry) "entry released while its stripe waits to be sent";
+        undefine n_records[release_entry];
+      end;
       clear_entry(ne);
       ne.generation := (ne.generation + 1) % GENERATIONS;
     end;
@@ -1408,6 +1753,17 @@ begin
   end;
   skid := n_skid;
   notice_out := n_notice_out;
+  records := n_records;
+  rdata := n_rdata;
+  enqueue := n_enqueue;
+  send_queue := n_send_queue;
+  queue_count := n_queue_count;
+  send_head := n_send_head;
+  send_beat := n_send_beat;
+  has_row := n_has_row;
+  beats := n_beats;
+  beat_count := n_beat_count;
+  follower := n_follower;
 endrule;
 endruleset;
 
@@ -1456,6 +1812,14 @@ invariant "directory matches the buckets"
 invariant "a way is owned by one key"
   one_owner();
 
+invariant "follower waits behind a kept event of its key"
+  follower.valid -> (FOLLOWER & s2.valid & s2.kept & s2.op = DIRTY & log[follower.seq].key = s2.key);
+
+invariant "stripes waiting to be sent hold their entries"
+  forall e: Entry do
+    (queued(e) | entries[e].unsent) -> entries[e].busy
+  end;
+
 -- Coverage, at the sizes where each case can happen. The keys are spread over the sets in turn.
 
 function way_held(): boolean;
@@ -1490,8 +1854,40 @@ cover "eviction"
 cover "ageing issues a bucket"
   OP_BUDGET = 0 | (work[5].valid & work[5].op = AGE & !work[5].noop);
 
+function stripes_waiting(): 0..ENTRIES + 2;
+var n: 0..ENTRIES + 2;
+begin
+  n := queue_count;
+  if enqueue.valid then
+    n := n + 1;
+  end;
+  if send_head.valid then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+-- Two stripes need two full rows, or two evictions in a set with more keys than ways.
+function two_stripes(): boolean;
+begin
+  return ENTRIES >= 2 &
+         (EVENT_BUDGET >= 2 * BUCKET_SIZE | ((KEYS + SETS - 1) / SETS > WAYS & EVENT_BUDGET >= WAYS + 2));
+end;
+
+cover "two stripes wait to be sent"
+  !SEND_QUEUE | !two_stripes() | stripes_waiting() >= 2;
+
+cover "descriptor reads its row again"
+  !SEND_QUEUE | !two_stripes() | (send_beat > 0 & !has_row);
+
+cover "notice walk reads its row again"
+  !SEND_QUEUE | !two_stripes() | (walking & !walk_row);
+
+cover "follower waits"
+  !FOLLOWER | (KEYS + SETS - 1) / SETS <= WAYS | EVENT_BUDGET < WAYS + 2 | follower.valid;
+
 liveness "everything drains"
   intake_count = 0 & !head.valid & !s2.valid & !snap.valid & !snap_q.valid & !cpl_port.valid & !walking &
-  !notice_out.valid &
+  !notice_out.valid & !enqueue.valid & queue_count = 0 & !send_head.valid & beat_count = 0 &
   (forall e: Entry do !entries[e].busy end) &
   (forall i: WorkStage do !work[i].valid end);

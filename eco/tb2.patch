@@ -227,7 +227,134 @@
      set_ctrl(1, 0);
  
      // Busy phase for power: ramp, stress window, then the queued events
-@@ -1915,6 +2074,7 @@
+@@ -1510,6 +1669,126 @@
+     $display("cases: flush behind a stalled pipeline, 16 variants");
+   endtask
+ 
++  // End of a flush. Every bucket open at the write must be issued, the given
++  // key with reason flush, and no flushed descriptor may end after
++  // STATUS.flush_busy has read 0.
++  task automatic flush_check(string name, bit [15:0] key, int first, int limit = 200);
++    bit [31:0] status;
++    int polls;
++    longint idle;
++    polls = 0;
++    do begin
++      apb_read(ADDR_STATUS, status);
++      polls++;
++    end while (status[8] && polls < limit);
++    idle = cycle;
++    if (status[8])
++      fail($sformatf("%s: STATUS.flush_busy stays set", name));
++    while (desc_valid || beat_index != 0)
++      @(negedge core_clk);
++    wait_cycles(4);
++    if (model.flush_missed() != "")
++      fail($sformatf("%s: open buckets left:%s", name, model.flush_missed()));
++    else if (find_descriptor(key, REASON_FLUSH, first) < 0)
++      fail($sformatf("%s: key %04h not issued by the flush", name, key));
++    if (!status[8] && flush_last_beat > idle)
++      fail($sformatf("%s: a flushed descriptor ended %0d cycles after STATUS.flush_busy read 0", name,
++                     flush_last_beat - idle));
++    flush_active = 0;
++  endtask
++
++  // Flush written with the pipeline frozen. Every in-flight entry holds a
++  // stripe whose completion is held, so the blocker's 16th record waits for an
++  // entry and the pipeline stops when the next event reaches the insert stage.
++  // The youngest event opens a bucket in set 43. With 0 or 1 events of other
++  // sets between it and the blocker it stops in stage 5 or 3, and the walk
++  // starts before the pipeline moves again. With 2 or 3 it waits in the
++  // intake. Each case lets go exactly as many completions as it adds stripes,
++  // so the table is full again for the next.
++  task automatic frozen_flush_cases();
++    bit [15:0] blocker;
++    bit [15:0] fresh;
++    int first;
++    string name;
++    blocker = {4'h4, 5'h11, 7'h15};
++    flush_and_wait();
++    drain();
++
++    // Full in-flight table
++    cpl_hold = 1;
++    first = descriptor_log.size();
++    for (int entry = 0; entry < ENTRIES; entry++)
++      fill_stripe(16'h3140 + 16'(entry), 0);
++    wait_descriptors(first + ENTRIES, 20000);
++
++    for (int ahead = 0; ahead < 4; ahead++) begin
++      name = $sformatf("flush with the pipeline frozen, %0d events between the fill and the new bucket", ahead);
++      fresh = {4'h5, 5'(ahead), 7'h2B};
++      for (int page = 0; page < 15; page++)
++        void'(send_dirty(blocker, 10'(page)));
++      wait_events_taken();
++      wait_cycles(8);
++
++      // Fill, events between, new bucket
++      first = descriptor_log.size();
++      void'(send_dirty(blocker, 10'd15));
++      for (int i = 0; i < ahead; i++)
++        void'(send_dirty({4'h6, 5'(ahead), 7'(44 + i)}, 10'(i)));
++      void'(send_dirty(fresh, 10'd100));
++      wait_events_taken(400);
++      wait_cycles(12);
++
++      set_ctrl(model.age_enable, 1);
++      wait_cycles(20);
++      release_completions(ahead + 2);
++      flush_check(name, fresh, first);
++    end
++    cpl_hold = 0;
++    drain();
++    $display("cases: a flush written with the pipeline frozen behind a new bucket, 4 variants");
++  endtask
++
++  // Flush written during a run of events of one new key, which enter the
++  // pipeline one a cycle. The youngest event at the request is then followed
++  // into the pipeline by the next one of the run in the cycle after it, or
++  // the request comes before or after the run, as the offset moves. The walk
++  // must start in every case and issue the bucket that was opened before the
++  // write.
++  localparam int FLUSH_RUN = 12;
++
++  task automatic flush_in_run_cases();
++    bit [15:0] opened;
++    bit [15:0] run;
++    int first;
++    int trial;
++    string name;
++    trial = 0;
++    for (int offset = 12; offset < 40; offset++) begin
++      name = $sformatf("flush during a run of one key, offset %0d", offset);
++      opened = {4'h7, 5'h0C, 7'(trial)};
++      run = {4'h8, 5'h0D, 7'(trial + 1)};
++      void'(send_dirty(opened, 10'(trial)));
++      wait_events_taken();
++      wait_cycles(8);
++
++      first = descriptor_log.size();
++      @(posedge apb_clk);
++      fork
++        set_ctrl(model.age_enable, 1);
++        begin
++          wait_cycles(offset);
++          for (int i = 0; i < FLUSH_RUN; i++)
++            void'(send_dirty(run, 10'(i)));
++        end
++      join
++      flush_check(name, opened, first, 50);
++      trial++;
++    end
++    flush_and_wait();
++    drain();
++    $display("cases: a flush written during a run of one key, %0d offsets", trial);
++  endtask
++
+   // Every way of one set ageing together
+   localparam int AGE_TEST_PERIOD = 4;
+ 
+@@ -1915,6 +2194,7 @@
    // four keys ahead of F, or an invalidate of a key of the set that has no
    // bucket. With equal age stamps the lowest way goes, which is K0's. One of
    // the four leaves evicted, holding every event sent to it before F.
@@ -235,7 +362,7 @@
    task automatic meet_evict_cases();
      bit [15:0] keys[4];
      bit [15:0] f;
-@@ -1922,7 +2082,6 @@
+@@ -1922,7 +2202,6 @@
      int first;
      int gap;
      int trials;
@@ -243,7 +370,7 @@
      string name;
      foreach (keys[k])
        keys[k] = meet_key(k);
-@@ -1931,37 +2090,255 @@
+@@ -1931,37 +2210,255 @@
      victims = {keys[0], keys[1], keys[2], keys[3]};
      for (int kind = 0; kind < 10; kind++) begin
        for (int separation = 0; separation < MEET_SEPARATIONS - 1; separation++) begin
@@ -524,7 +651,7 @@
    // Ageing of a bucket of the set while other keys of the set are looked up.
    // A marker bucket of another set leaves aged right after an epoch
    // advance, which fixes the cycle in which C, opened at once, leaves aged
-@@ -2248,7 +2625,10 @@
+@@ -2248,7 +2745,10 @@
      meet_write_back_cases();
      meet_freeing_cases();
      meet_evict_cases();
@@ -535,7 +662,7 @@
      meet_ageing_cases();
      meet_flush_cases();
      meet_settle("meeting cases", 1);
-@@ -2268,6 +2648,330 @@
+@@ -2268,6 +2768,330 @@
      $display("cases: %0d trials of keys of one set meeting in the pipeline", meet_trials);
    endtask
  
@@ -866,15 +993,19 @@
    // Requests that meet
    task automatic test_cases();
      int first;
-@@ -2561,6 +3265,7 @@
+@@ -2559,8 +3383,11 @@
+ 
+     row_read_cases();
      flush_behind_stall_cases();
++    frozen_flush_cases();
++    flush_in_run_cases();
      ageing_full_set_cases();
      meet_cases();
 +    send_queue_cases();
  
      // APB during a core reset: error, read 0, write lost
      apb_write(ADDR_SCRATCH, 32'h5A5A0001);
-@@ -2909,6 +3614,36 @@
+@@ -2909,6 +3736,36 @@
      set_age_period('h400);
    endtask
  
@@ -911,7 +1042,7 @@
    task automatic test_resets();
      bit [31:0] rdata;
      bit slverr;
-@@ -2999,6 +3734,7 @@
+@@ -2999,6 +3856,7 @@
      end
  
      ageing_across_reset();

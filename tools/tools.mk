@@ -246,3 +246,60 @@ $(ECO_BUILD)/11_eco.odb: $(ECO_BUILD)/patch/patch.tcl $(RELEASE_BUILD)/10_final.
 	FLC_RESULTS=$(abspath $(RELEASE_BUILD)) FLC_ECO_RESULTS=$(abspath $(ECO_BUILD)) $(LAYPNR) -exit flow/eco_functional.tcl \
 	    > $(ECO_BUILD)/11_eco.log 2>&1 || { tail -30 $(ECO_BUILD)/11_eco.log; exit 1; }
 	@grep -E '^eco:|^(before|after):' $(ECO_BUILD)/11_eco.log
+
+# Release 1.2: functional ECO of release 1.1's routed database
+# The patched copy holds release 1.1's patches and release 1.2's. The patch is searched for and proved
+# against the netlist that release 1.1's layout implements: release 1.0's synthesized netlist with
+# release 1.1's patch, as its proof left it.
+ECO2_BUILD ?= build/eco2
+ECO2_STAMPS = $(ECO2_BUILD)/stamps
+ECO2_RTL_PATCH ?= eco/rtl2.patch
+ECO2_TB_PATCH ?= eco/tb2.patch
+ECO2_PATCHES = $(ECO_PATCHES) $(ECO2_RTL_PATCH) $(ECO2_TB_PATCH)
+ECO2_BASE_NETLIST = $(ECO_BUILD)/patch/proof/in/patched.v
+STAMP_INPUTS_eco2_sources = $(ECO2_PATCHES) scripts/eco_sources.py $(FLC_DESIGN) $(FLC_RTL) $(wildcard tb/*.sv models/*.sv tests/*.sv)
+STAMP_INPUTS_eco2_synth = $(ECO_PATCHES) $(ECO2_RTL_PATCH) $(FLC_RTL) constraints/func.sdc tools/synth.tcl
+STAMP_INPUTS_eco2_patch = tools/eco2_patch.sh scripts/eco2_cones.py scripts/eco_cones.py
+STAMP_INPUTS_eco2_layout = flow/eco2_functional.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
+
+$(ECO2_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(ECO2_BUILD)/src/design.json: $(ECO2_STAMPS)/eco2_sources.sha
+	$(PYTHON) scripts/eco_sources.py --out $(ECO2_BUILD)/src $(addprefix --patch ,$(ECO2_PATCHES))
+
+$(ECO2_BUILD)/resynth/flc.v: $(ECO2_BUILD)/src/design.json $(ECO2_STAMPS)/eco2_synth.sha
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO2_BUILD)/src/design.json"))["files"]))' > $(ECO2_BUILD)/eco_rtl.f
+	$(GATESYN) tools/synth.tcl $(ECO2_BUILD)/eco_rtl.f constraints/func.sdc $(ECO2_BUILD)/resynth > $(ECO2_BUILD)/resynth/synth.log 2>&1 \
+	    || { tail -20 $(ECO2_BUILD)/resynth/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(ECO2_BUILD)/resynth/synth.log
+
+$(ECO2_BUILD)/patch/patch.tcl: $(ECO2_BUILD)/resynth/flc.v $(ECO_BUILD)/patch/patch.tcl $(ECO2_STAMPS)/eco2_patch.sha
+	tools/eco2_patch.sh $(ECO2_BASE_NETLIST) $(ECO2_BUILD)/resynth/flc.v $(ECO_BUILD)/10_final.v $(ECO2_BUILD)/patch \
+	    > $(ECO2_BUILD)/patch.log 2>&1 || { tail -20 $(ECO2_BUILD)/patch.log; exit 1; }
+	@grep -E 'endpoints changed|registers added|cells to add|eco_patch' $(ECO2_BUILD)/patch.log | tail -4
+
+# The stage starts its repair from the parasitics of release 1.1's sign-off run, and routes only the nets
+# whose pins changed or moved. ECO2_ROUTE=full routes every signal net again, as release 1.1 did, and is
+# the fallback after a failed incremental route, whose report, picture and log stay beside it.
+ECO2_START_SPEF ?= build/signoff/flc-eco/parasitics
+ECO2_ROUTE ?= incremental
+ECO2_CONGESTION_REPORT = $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).congestion.rpt
+# Congestion pictures of every route that overflowed, each from its report and the placed DEF
+ECO2_CONGESTION_PICTURES = for def in $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE)*.def $(ECO2_BUILD)/11_eco2.repair.def; do \
+    [ -f "$$def" ] || continue; \
+    $(PYTHON) scripts/finish_picture.py $$def --tech $(FLC_PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(FLC_GDS_LEFS)) \
+        --layers $(FLC_PLATFORM)/KLayout/asap7.lyp --show 19 --show 235 --markers $${def%.def}.congestion.rpt \
+        --width 800 --output $${def%.def}.congestion.png || exit 1; \
+    done
+$(ECO2_BUILD)/11_eco2.odb: $(ECO2_BUILD)/patch/patch.tcl $(ECO_BUILD)/10_final.odb $(ECO2_STAMPS)/eco2_layout.sha
+	rm -f $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE)*.def $(ECO2_BUILD)/11_eco2.repair.def $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE)*.png \
+	    $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).*.congestion.rpt
+	FLC_RESULTS=$(abspath $(ECO_BUILD)) FLC_ECO2_RESULTS=$(abspath $(ECO2_BUILD)) FLC_ECO2_SPEF=$(abspath $(ECO2_START_SPEF)) \
+	    FLC_ECO2_ROUTE=$(ECO2_ROUTE) $(LAYPNR) -exit flow/eco2_functional.tcl > $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).log 2>&1 \
+	    || { tail -30 $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).log; $(ECO2_CONGESTION_PICTURES); exit 1; }
+	$(ECO2_CONGESTION_PICTURES)
+	@grep -E '^eco2:|^(before|after):' $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).log

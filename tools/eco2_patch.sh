@@ -1,0 +1,78 @@
+#!/bin/bash
+# Release 1.2's functional patch: eco2_patch.sh BASE_NETLIST ECO_SYNTH LAYOUT_NETLIST OUT_DIR
+# BASE_NETLIST is what the layout implements: release 1.0's synthesized netlist with release 1.1's patch.
+# scripts/eco2_cones.py finds the changed endpoints and the new registers by simulation, and eqcheck proves
+# the base netlist with the patch equal to the ECO netlist, register by register. Each difference that it
+# reports becomes a pattern of the next round, and the ECO cells that it suspects are copied in the next
+# round rather than matched, until the proof passes.
+set -eo pipefail
+base=$1 eco=$2 layout=$3 out=$4
+platform=/opt/orfs/flow/platforms/asap7
+rounds=${ECO_ROUNDS:-16}
+
+libs=()
+for vt in RVT LVT; do
+    for group in AO INVBUF OA SIMPLE SEQ; do
+        libs+=("$(ls $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib* | sort | head -1)")
+    done
+done
+macros=(fakeram_256x128 fakeram7_64x256 fakeram7_128x64)
+lefs=($platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef)
+for macro in "${macros[@]}"; do lefs+=($platform/lef/$macro.lef); done
+
+# eqcheck refuses links and inputs in its working folder
+rm -rf "$out" && mkdir -p "$out/proof/in"
+out=$(realpath "$out")
+cp "$eco" "$out/proof/in/eco.v"
+liberty=$(for file in "${libs[@]}"; do printf "'%s', " "$file"; done; for macro in "${macros[@]}"; do printf "'%s', " "$platform/lib/NLDM/$macro.lib"; done)
+cat > "$out/proof/job.yaml" <<JOB
+input_paths: ['in/patched.v', 'in/eco.v']
+verilog_design1_top: 'flc'
+verilog_design2_top: 'flc'
+liberty_files: [${liberty%, }]
+registers: paired
+clock: ['core_clk', 'apb_clk', 'shift_clk0', 'shift_clk1', 'shift_clk2', 'shift_clk3']
+constants: {scan_en: 0}
+control_rule: off
+max_reported_differences: 2000
+report_json: report.json
+budget_wall_s: 900
+threads: 4
+JOB
+
+witnesses=()
+suspects=()
+for round in $(seq 1 "$rounds"); do
+    python3 scripts/eco2_cones.py --release "$base" --eco "$eco" --layout "$layout" \
+        $(printf -- "--lef %s " "${lefs[@]}") $(printf -- "--liberty %s " "${libs[@]}") \
+        ${witnesses[@]/#/--witness=} ${suspects[@]/#/--distrust=} \
+        --out "$out/patch.json" --tcl "$out/patch.tcl" --patched "$out/proof/in/patched.v" | tee "$out/round_$round.log"
+    status=0
+    (cd "$out/proof" && eqcheck --config job.yaml > "../proof_$round.log" 2>&1) || status=$?
+    tail -4 "$out/proof_$round.log" | tee -a "$out/round_$round.log"
+    if [ $status -eq 0 ]; then
+        echo "eco_patch: round $round: the patched base netlist equals the ECO netlist"
+        exit 0
+    fi
+    if [ $status -ne 1 ]; then
+        echo "eco_patch: FAIL round $round: the proof gave no answer (exit $status)"
+        exit 1
+    fi
+    python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+leaves = {entry["golden"]: entry.get("leaves", {}) for entry in report.get("diagnosis", {}).get("failing", [])}
+witnesses = []
+for difference in report["comparison"]["differences"]:
+    witness = dict(difference["witness"])
+    witness.update(leaves.get(difference["golden"], {}))
+    witnesses.append(witness)
+json.dump(witnesses, open(sys.argv[2], "w"))
+suspects = [entry["cell"] for entry in report.get("diagnosis", {}).get("suspects", [])]
+json.dump(suspects, open(sys.argv[3], "w"))
+print("eco_patch: %d differences reported, %d cells suspected" % (len(report["comparison"]["differences"]), len(suspects)))' \
+        "$out/proof/report.json" "$out/witness_$round.json" "$out/suspects_$round.json"
+    witnesses+=("$out/witness_$round.json")
+    suspects+=("$out/suspects_$round.json")
+done
+echo "eco_patch: FAIL no equal patch after $rounds rounds"
+exit 1

@@ -1,0 +1,1084 @@
+# Release 1.2: functional ECO on release 1.1's routed database
+
+source [file join [file dirname [info script]] settings.tcl]
+set eco2_dir [expr {[info exists ::env(FLC_ECO2_RESULTS)] ? $::env(FLC_ECO2_RESULTS) : "$project_dir/build/eco2"}]
+set start_spef_dir [expr {[info exists ::env(FLC_ECO2_SPEF)] ? $::env(FLC_ECO2_SPEF) : "$project_dir/build/signoff/flc-eco/parasitics"}]
+set route_mode [expr {[info exists ::env(FLC_ECO2_ROUTE)] ? $::env(FLC_ECO2_ROUTE) : "incremental"}]
+if {$route_mode ni {incremental full}} { error "eco2: FLC_ECO2_ROUTE is $route_mode, not incremental or full" }
+set start_chains $results_dir/scan_chains.txt
+set previous_stage 10_final
+set ::clock_tree_built 1
+set flow_mode capture
+source $flow_dir/load.tcl
+set results_dir $eco2_dir
+set_propagated_clock [all_clocks]
+set route_threads 8
+set_thread_count $route_threads
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+source $eco2_dir/patch/patch.tcl
+
+# Modes and corners
+set timing_modes {capture func bist shift}
+foreach mode $timing_modes {
+    if {$mode ne $flow_mode} {
+        set_mode $mode
+        foreach corner [dict keys $corners] {
+            define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
+        }
+        read_constraints $project_dir/constraints/$mode.sdc $mode
+    }
+    set_mode $mode
+    if {$mode eq "shift"} {
+        set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+    }
+    set_propagated_clock [all_clocks]
+}
+set_mode $flow_mode
+
+proc report_modes {label} {
+    foreach mode $::timing_modes {
+        set_mode $mode
+        foreach corner [dict keys $::corners] {
+            set scene [expr {$mode eq $::flow_mode ? $corner : "${mode}_$corner"}]
+            puts [format "%s: %s %s setup worst %.1f tns %.1f hold worst %.1f tns %.1f" $label $mode $corner \
+                [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] \
+                [worst_slack -scene $scene -min] [total_negative_slack -scene $scene -min]]
+        }
+    }
+    set_mode $::flow_mode
+}
+
+proc worst_of_mode {mode kind} {
+    set_mode $mode
+    set worst 1e9
+    foreach corner [dict keys $::corners] {
+        set scene [expr {$mode eq $::flow_mode ? $corner : "${mode}_$corner"}]
+        set slack [worst_slack -scene $scene $kind]
+        if {$slack < $worst} { set worst $slack }
+    }
+    set_mode $::flow_mode
+    return $worst
+}
+
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc output_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Sign-off parasitics
+# Release 1.1's sign-off run extracts one SPEF a corner with one set of rules, so the files are the same
+# and one is read for every scene: read_spef -corner would reach only the scenes of the first mode.
+# After the patch the nets whose pins changed or moved are left out of a copy, which is read over the
+# placement's estimate, so that every other net keeps its extracted wires.
+set start_spef {}
+foreach tag [dict values $corners] {
+    set spef $start_spef_dir/$tag.spef
+    if {![file exists $spef]} { error "eco2: no sign-off parasitics $spef; release 1.1's sign-off run comes first" }
+    if {$start_spef eq {}} {
+        set start_spef $spef
+    } elseif {[catch {exec cmp -s $start_spef $spef}]} {
+        error "eco2: $start_spef and $spef differ, and the stage reads one SPEF for all corners"
+    }
+}
+read_spef $start_spef
+report_modes before
+
+proc read_spef_except {changed} {
+    set in [open $::start_spef]
+    set out [open $::eco2_dir/11_eco2.start.spef w]
+    set names {}
+    set skip 0
+    set left 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set name [lindex $line 1]
+            if {[dict exists $names $name]} { set name [dict get $names $name] }
+            set skip [dict exists $changed [string map {\\ {}} $name]]
+            if {$skip} { incr left }
+        } elseif {[regexp {^(\*[0-9]+) (.*)$} $line -> index name]} {
+            dict set names $index $name
+        }
+        if {!$skip} { puts $out $line }
+        if {$skip && [string match {\*END*} $line]} { set skip 0 }
+    }
+    close $in
+    close $out
+    read_spef $::eco2_dir/11_eco2.start.spef
+    puts "eco2: sign-off parasitics on every net but [dict size $changed] that changed, $left of them in the sign-off SPEF"
+}
+
+# Start
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+remove_fillers
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set box [$wire getBBox]
+    return [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set start_signatures {}
+set start_wires {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set start_signatures [$net getName] [net_signature $net]
+        dict set start_wires [$net getName] [wire_signature $net]
+    }
+}
+set standing {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend standing [$inst getName] }
+}
+if {$route_mode eq "incremental"} { global_route -start_incremental }
+
+# Patch
+proc eco_source_net {kind args} {
+    set block [ord::get_db_block]
+    switch $kind {
+        new {
+            return [$block findNet [lindex $args 0]]
+        }
+        port {
+            set bterm [$block findBTerm [lindex $args 0]]
+            if {$bterm eq "NULL"} { error "eco2: no port [lindex $args 0]" }
+            return [$bterm getNet]
+        }
+        cell {
+            lassign $args name pin
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "eco2: no cell $name in the layout" }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "eco2_net_[string map {. _ [ _ ] _ $ _} $name]_$pin"]
+                $iterm connect $net
+            }
+            return $net
+        }
+    }
+    error "eco2: unknown source $kind"
+}
+
+# New cells
+# New flops go in as their scan twins, and their clock pins wait until the flops are placed.
+set new_flops {}
+set flop_clock {}
+set is_register {}
+foreach name $eco_registers { dict set is_register $name 1 }
+foreach cell $eco_cells {
+    lassign $cell name master_name output net_name inputs
+    if {[dict exists $is_register $name]} {
+        if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+            error "eco2: new flop $name is a $master_name, which has no scan twin"
+        }
+        set master_name SDFHx${drive}_ASAP7_75t_$vt
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "eco2: no master $master_name" }
+    # The database keeps the brackets of register names escaped, as read from the netlist.
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
+    set net [odb::dbNet_create $block $net_name]
+    [$inst findITerm $output] connect $net
+    if {[dict exists $is_register $name]} { lappend new_flops $inst }
+}
+foreach cell $eco_cells {
+    lassign $cell name master_name output net_name inputs
+    set inst [$block findInst $name]
+    foreach input $inputs {
+        set pin [lindex $input 0]
+        if {[dict exists $is_register $name] && $pin eq "CLK"} {
+            dict set flop_clock $name [lrange $input 1 end]
+            continue
+        }
+        [$inst findITerm $pin] connect [eco_source_net {*}[lrange $input 1 end]]
+    }
+}
+
+# Moved register inputs
+# A new cell that takes over a register's input or a port starts where the old driver stands (which the
+# sweep then removes), or at the register if a register or a port drove it.
+proc anchor_driver {net where} {
+    set driver [output_iterm $net]
+    if {$driver eq "NULL"} return
+    set name [[$driver getInst] getName]
+    if {[string match eco2_* $name] && ![dict exists $::anchor $name]} { dict set ::anchor $name $where }
+}
+proc old_driver_place {net where} {
+    if {$net eq "NULL"} { return $where }
+    foreach other [$net getITerms] {
+        set master_name [[[$other getInst] getMaster] getName]
+        if {[$other isOutputSignal] && ![string match {*DFF*} $master_name] && ![string match {SDF*} $master_name]} {
+            return [[$other getInst] getLocation]
+        }
+    }
+    return $where
+}
+set anchor {}
+set moved 0
+foreach move $eco_moves {
+    lassign $move name pin
+    set endpoint [$block findInst $name]
+    set iterm [$endpoint findITerm $pin]
+    set where [old_driver_place [$iterm getNet] [$endpoint getLocation]]
+    set net [eco_source_net {*}[lrange $move 2 end]]
+    if {[lindex $move 2] eq "new"} { anchor_driver $net $where }
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+}
+
+# Changed output ports
+foreach move $eco_port_moves {
+    set port_name [lindex $move 0]
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} { error "eco2: no port $port_name" }
+    set net [eco_source_net {*}[lrange $move 1 end]]
+    set driver [output_iterm [$bterm getNet]]
+    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        set iterm [[$driver getInst] findITerm A]
+        set where [old_driver_place [$iterm getNet] [[$driver getInst] getLocation]]
+        $iterm disconnect
+        $iterm connect $net
+    } else {
+        set where [expr {$driver eq "NULL" ? [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]] : [[$driver getInst] getLocation]}]
+        $bterm disconnect
+        $bterm connect $net
+    }
+    if {[lindex $move 1] eq "new"} { anchor_driver $net $where }
+    incr moved
+}
+
+# Flops no longer read
+# Each leaves its chain: the next flop's scan input, or the buffer in front of it, takes the scan input
+# of the flop that goes.
+proc feeds_scan_input {iterm} {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name]} { return [expr {[[$iterm getMTerm] getName] eq "SI"}] }
+    if {![regexp {^(BUF|HB|INV)} $master_name]} { return 0 }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [feeds_scan_input $load]} { return 1 }
+        }
+    }
+    return 0
+}
+set removed_flops 0
+foreach name $eco_removed_registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco2: no flop $name to remove" }
+    set scan_net [[$inst findITerm SI] getNet]
+    set output_net [[$inst findITerm QN] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal] && [feeds_scan_input $iterm]} {
+            $iterm disconnect
+            $iterm connect $scan_net
+        }
+    }
+    foreach bterm [$output_net getBTerms] {
+        $bterm disconnect
+        $bterm connect $scan_net
+    }
+    odb::dbInst_destroy $inst
+    incr removed_flops
+}
+# Renamed flops
+# A flop whose synthesized kind changed (its reset value, say) takes the name that the ECO netlist gives
+# it, so that sign-off pairs it by name.
+set renamed_flops {}
+foreach pair $eco_renamed_registers {
+    lassign $pair old_name new_name
+    set inst [$block findInst $old_name]
+    if {$inst eq "NULL"} { error "eco2: no flop $old_name to rename" }
+    $inst rename [string map {[ \\[ ] \\]} $new_name]
+    dict set renamed_flops $old_name $new_name
+}
+puts "eco2: [llength $eco_cells] cells added, [llength $new_flops] of them flops, $moved endpoints moved, $removed_flops flops removed,\
+    [dict size $renamed_flops] renamed"
+
+# Sweep
+# Logic that now drives nothing goes, round by round. Registers, clock gates, macros, taps and the
+# clock tree's cells stay.
+set kept_masters {DFF* SDF* ICG* DHL* DLL* fakeram* TAPCELL* FILLER* DECAP*}
+set removed {}
+while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        set keep 0
+        foreach pattern $kept_masters {
+            if {[string match $pattern $master_name]} { set keep 1; break }
+        }
+        if {$keep || [string match clk* [$inst getName]] || [string match *clkbuf* [$inst getName]]} continue
+        set outputs 0
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]] > 0} { set used 1; break }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} { set used 1; break }
+            }
+            if {$used} break
+        }
+        if {$outputs > 0 && !$used} { lappend dead $inst }
+    }
+    if {[llength $dead] == 0} break
+    foreach inst $dead {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        foreach net [lsort -unique $nets] {
+            if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+        }
+    }
+}
+set stream [open $eco2_dir/11_eco2.removed.txt w]
+puts $stream "# Cells swept by release 1.2's functional ECO, written by flow/eco2_functional.tcl"
+puts $stream [join [lsort $removed] \n]
+close $stream
+puts "eco2: [llength $removed] cells swept"
+
+# Places of the new cells
+# A new cell without an anchor starts at the mean of its neighbours, over a few rounds. Nets of more than
+# eight pins count only where a cell has no other, because the shared selects pulled every copied
+# multiplexer of a register array onto one spot, whose rows the global route then overflowed.
+set place_fanout_limit 8
+proc mean_place {inst} {
+    foreach narrow {1 0} {
+        set sum_x 0; set sum_y 0; set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {$narrow && [llength [$net getITerms]] > $::place_fanout_limit} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $::place $neighbour]} {
+                    set where [dict get $::place $neighbour]
+                    if {$where eq {}} continue
+                    lassign $where x y
+                } elseif {[$neighbour getPlacementStatus] eq "NONE"} {
+                    continue
+                } else {
+                    lassign [$neighbour getLocation] x y
+                }
+                set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]; incr count
+            }
+        }
+        if {$count} { return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+    return {}
+}
+set new_cells {}
+foreach cell $eco_cells {
+    set inst [$block findInst [lindex $cell 0]]
+    if {$inst ne "NULL"} { lappend new_cells $inst }
+}
+puts "eco2: [llength $new_cells] new cells stay after the sweep"
+set place {}
+foreach inst $new_cells {
+    dict set place $inst [expr {[dict exists $anchor [$inst getName]] ? [dict get $anchor [$inst getName]] : {}}]
+}
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $new_cells {
+        if {[dict exists $anchor [$inst getName]]} continue
+        set where [mean_place $inst]
+        if {$where ne {}} { dict set place $inst $where }
+    }
+}
+foreach inst $new_cells {
+    set where [dict get $place $inst]
+    if {$where eq {}} { error "eco2: new cell [$inst getName] connects to no placed cell" }
+    lassign $where x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Legalisation with every standing cell of its released size locked, so only new cells and cells that
+# repair resized move
+proc legalise {{keep_out {}}} {
+    set block [ord::get_db_block]
+    set blockages {}
+    foreach box $keep_out { lappend blockages [odb::dbBlockage_create $block {*}$box] }
+    set locked {}
+    foreach name $::standing {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        if {[[$inst getMaster] getName] eq [dict get $::standing_master $name]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+    check_placement
+}
+set standing_master {}
+set swept_or_standing $standing
+set standing {}
+foreach name $swept_or_standing {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lappend standing $name
+    dict set standing_master $name [[$inst getMaster] getName]
+}
+
+# Spreading
+# A large patch does not fit into the rows around its anchors: release 1.2's 14,437 cells, legalised
+# from there, pushed 4,246 cells more than 12 rows away and overflowed 4,790 gcell edges. Past a few
+# thousand cells the placer spreads the new cells first, with every standing cell locked.
+set spread_threshold 3000
+if {[llength $new_cells] > $spread_threshold} {
+    set locked {}
+    foreach name $standing {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+legalise
+
+# Scan groups of the new flops
+# Release 1.1's chains give each flop its group, and the groups are strips from west to east. A new
+# flop joins the group of its strip, unless that group has no leaf of its clock, or the chain lengths
+# would spread by more than the limit. Then flops next to a strip's edge go to the neighbour.
+set group_count 4
+set chains_per_group 8
+set length_spread_limit_pct 2.0
+set chain_group {}
+set chain_order {}
+set flop_group {}
+set stream [open $start_chains]
+while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "chain"} {
+        dict set chain_group [lindex $words 1] [lindex $words 2]
+    } elseif {[lindex $words 0] eq "flop"} {
+        lassign $words - chain position name
+        if {[dict exists $renamed_flops $name]} { set name [dict get $renamed_flops $name] }
+        if {[$block findInst $name] eq "NULL"} continue
+        dict lappend chain_order $chain $name
+        dict set flop_group $name [dict get $chain_group $chain]
+    }
+}
+close $stream
+if {[dict size $chain_group] != $group_count * $chains_per_group} {
+    error "eco2: $start_chains lists [dict size $chain_group] chains"
+}
+
+set group_west [lrepeat $group_count 1e12]
+set group_east [lrepeat $group_count -1e12]
+set flop_place {}
+dict for {name group} $flop_group {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set where [center $inst]
+    dict set flop_place $name $where
+    lset group_west $group [expr {min([lindex $group_west $group], [lindex $where 0])}]
+    lset group_east $group [expr {max([lindex $group_east $group], [lindex $where 0])}]
+}
+set group_edges {}
+for {set g 1} {$g < $group_count} {incr g} {
+    lappend group_edges [expr {([lindex $group_east [expr {$g - 1}]] + [lindex $group_west $g]) / 2}]
+}
+proc group_at {x} {
+    set group 0
+    foreach edge $::group_edges {
+        if {$x >= $edge} { incr group }
+    }
+    return $group
+}
+
+# Clock leaves
+# A leaf is a net of the built tree that drives flop clock pins. Its key is the clock that it carries:
+# the clock gate above it, copies of one gate sharing the key of their source, or else the functional
+# root above its group's multiplexer, which is a port or a cell that is no buffer (the APB clock
+# multiplexer).
+set leaf_key {}
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [output_iterm $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    error "eco2: no root above the clock net [$net getName]"
+}
+proc clock_key {net} {
+    if {[dict exists $::leaf_key [$net getName]]} { return [dict get $::leaf_key [$net getName]] }
+    set key {}
+    set walk $net
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [output_iterm $walk]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match ICG* $master_name]} {
+            regsub {_group[0-9]+$} [string map {\\ {}} [$inst getName]] {} gate
+            set key "gate $gate"
+            break
+        }
+        if {[string match scan_clock_mux_group* [$inst getName]]} {
+            set key "root [string map {\\ {}} [[clock_root [[$inst findITerm A1] getNet]] getName]]"
+            break
+        }
+        set input {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend input [$iterm getNet] }
+        }
+        if {[llength $input] != 1} break
+        set walk [lindex $input 0]
+    }
+    dict set ::leaf_key [$net getName] $key
+    return $key
+}
+set leaves {}
+dict for {name group} $flop_group {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    set key [clock_key $net]
+    if {$key eq {}} { error "eco2: the clock of $name leads to no multiplexer or clock gate" }
+    if {![dict exists $leaves "$key $group" [$net getName]]} {
+        dict set leaves "$key $group" [$net getName] [center [[output_iterm $net] getInst]]
+    }
+}
+
+proc new_flop_key {name} {
+    lassign [dict get $::flop_clock [string map {\\ {}} $name]] kind object pin
+    if {$kind eq "port"} { return "root [string map {\\ {}} [[[[ord::get_db_block] findBTerm $object] getNet] getName]]" }
+    if {$kind ne "cell"} { error "eco2: the clock of $name comes from $kind $object" }
+    set inst [[ord::get_db_block] findInst $object]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return "gate [string map {\\ {}} $object]" }
+    return "root [string map {\\ {}} [[[$inst findITerm $pin] getNet] getName]]"
+}
+
+set new_group {}
+set new_place {}
+foreach inst $new_flops {
+    set name [$inst getName]
+    set where [center $inst]
+    dict set new_place $name $where
+    set key [new_flop_key $name]
+    dict set flop_key $name $key
+    set group [group_at [lindex $where 0]]
+    if {![dict exists $leaves "$key $group"]} {
+        set best {}
+        for {set g 0} {$g < $group_count} {incr g} {
+            if {[dict exists $leaves "$key $g"] && ($best eq {} || abs($g - $group) < abs($best - $group))} { set best $g }
+        }
+        if {$best eq {}} { error "eco2: no leaf of clock {$key} for $name" }
+        puts "eco2: $name joins group $best, the nearest with a leaf of {$key}"
+        set group $best
+    }
+    dict set new_group $name $group
+}
+
+# Balance between groups
+# A group's total sets its chains' lengths, since its new flops are shared over its eight chains. Where
+# the totals by place spread too far, each total is held within a band and the difference crosses the
+# strip edges, carried by the new flops nearest to each edge that have a leaf of their clock beyond it.
+set group_total [lrepeat $group_count 0]
+dict for {c order} $chain_order {
+    set g [dict get $chain_group $c]
+    lset group_total $g [expr {[lindex $group_total $g] + [llength $order]}]
+}
+proc group_counts {} {
+    set counts [lrepeat $::group_count 0]
+    dict for {name g} $::new_group { lset counts $g [expr {[lindex $counts $g] + 1}] }
+    return $counts
+}
+set counts [group_counts]
+set by_place {}
+set sum 0
+for {set g 0} {$g < $group_count} {incr g} {
+    lappend by_place [expr {[lindex $group_total $g] + [lindex $counts $g]}]
+    incr sum [lindex $by_place end]
+}
+set chain_length [expr {double($sum) / ($group_count * $chains_per_group)}]
+set band [expr {$chains_per_group * (int($length_spread_limit_pct / 100.0 * $chain_length) - 1)}]
+if {$band < 0} { error "eco2: chains of $chain_length flops leave no room for the length limit" }
+if {[tcl::mathfunc::max {*}$by_place] - [tcl::mathfunc::min {*}$by_place] > $band} {
+    # The band's floor is the lowest that takes every flop.
+    set floor [expr {$sum / $group_count - $band}]
+    while 1 {
+        set target {}
+        set total 0
+        foreach here $by_place {
+            set held [expr {min(max($here, $floor), $floor + $band)}]
+            lappend target $held
+            incr total $held
+        }
+        if {$total >= $sum} break
+        incr floor
+    }
+    set fullest [lsearch -exact $target [tcl::mathfunc::max {*}$target]]
+    lset target $fullest [expr {[lindex $target $fullest] - ($total - $sum)}]
+    # Flows to the east go first, west to east, then flows to the west, east to west, so that a group
+    # passes on flops that it has just taken.
+    set flows {}
+    set carried 0
+    for {set edge 0} {$edge < $group_count - 1} {incr edge} {
+        set carried [expr {$carried + [lindex $by_place $edge] - [lindex $target $edge]}]
+        lappend flows $carried
+    }
+    set spilled 0
+    set eastward {}
+    set westward {}
+    for {set edge 0} {$edge < $group_count - 1} {incr edge} {
+        if {[lindex $flows $edge] > 0} { lappend eastward $edge }
+        if {[lindex $flows $edge] < 0} { set westward [linsert $westward 0 $edge] }
+    }
+    foreach edge [concat $eastward $westward] {
+        set count [expr {abs([lindex $flows $edge])}]
+        set from [expr {[lindex $flows $edge] > 0 ? $edge : $edge + 1}]
+        set to [expr {[lindex $flows $edge] > 0 ? $edge + 1 : $edge}]
+        set edge_x [lindex $group_edges $edge]
+        set candidates {}
+        dict for {name g} $new_group {
+            if {$g == $from && [dict exists $leaves "[dict get $flop_key $name] $to"]} {
+                lappend candidates [list $name [expr {abs([lindex [dict get $new_place $name] 0] - $edge_x)}]]
+            }
+        }
+        if {[llength $candidates] < $count} {
+            error "eco2: $count new flops must cross the edge of groups $edge and [expr {$edge + 1}], and only [llength $candidates] can"
+        }
+        foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 [expr {$count - 1}]] {
+            dict set new_group [lindex $candidate 0] $to
+            incr spilled
+        }
+    }
+    puts "eco2: group totals by place [join $by_place {, }], balanced to [join $target {, }]: $spilled new flops cross a strip edge"
+}
+
+# Clock and scan enable of the new flops
+# Each takes the nearest leaf, by the place of the leaf's driver, that has room: a fifth more sinks than
+# it drives, and two at least. With no such bound the spilled flops of release 1.2 crowded the leaves at
+# the strip edges, whose late clocks then missed hold by 100 ps at placement.
+proc leaf_room {net} {
+    if {![dict exists $::room [$net getName]]} {
+        dict set ::room [$net getName] [expr {max(2, int(0.2 * ([llength [$net getITerms]] - 1)))}]
+    }
+    return [dict get $::room [$net getName]]
+}
+proc nearest_leaf {where candidates} {
+    set best {}
+    set any {}
+    dict for {leaf at} $candidates {
+        set gap [distance $where $at]
+        if {$any eq {} || $gap < [lindex $any 1]} { set any [list $leaf $gap] }
+        if {[leaf_room [[ord::get_db_block] findNet $leaf]] <= 0} continue
+        if {$best eq {} || $gap < [lindex $best 1]} { set best [list $leaf $gap] }
+    }
+    if {$best eq {}} {
+        incr ::crowded
+        return [lindex $any 0]
+    }
+    return [lindex $best 0]
+}
+set room {}
+set crowded 0
+set enable_leaves {}
+dict for {name group} $flop_group {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm SE] getNet]
+    if {![dict exists $enable_leaves [$net getName]]} {
+        set driver [output_iterm $net]
+        dict set enable_leaves [$net getName] [expr {$driver eq "NULL" ? [dict get $flop_place $name] : [center [$driver getInst]]}]
+    }
+}
+set clock_pins {}
+foreach inst $new_flops {
+    set name [$inst getName]
+    set where [dict get $new_place $name]
+    foreach {pin candidates} [list CLK [dict get $leaves "[dict get $flop_key $name] [dict get $new_group $name]"] SE $enable_leaves] {
+        set leaf [nearest_leaf $where $candidates]
+        [$inst findITerm $pin] connect [$block findNet $leaf]
+        dict incr room $leaf -1
+        if {$pin eq "CLK"} { dict lappend clock_pins $leaf $name }
+    }
+}
+puts "eco2: [llength $new_flops] new flops on [dict size $clock_pins] clock leaves, $crowded pins on a leaf past its room"
+
+# Stitch
+# Each chain of a group takes new flops until the group's chains differ by one flop at most. Each new
+# flop goes where it adds the least wire, between two flops of a chain that still takes some. The chain
+# ends stay as they are.
+dict for {name where} $new_place { dict set flop_place $name $where }
+for {set g 0} {$g < $group_count} {incr g} {
+    set members {}
+    dict for {name group} $new_group {
+        if {$group == $g} { lappend members [list $name {*}[dict get $new_place $name]] }
+    }
+    if {[llength $members] == 0} continue
+    set quota {}
+    for {set c [expr {$g * $chains_per_group}]} {$c < ($g + 1) * $chains_per_group} {incr c} {
+        dict set quota $c 0
+    }
+    for {set k 0} {$k < [llength $members]} {incr k} {
+        set shortest {}
+        dict for {c taken} $quota {
+            set length [expr {[llength [dict get $chain_order $c]] + $taken}]
+            if {$shortest eq {} || $length < [lindex $shortest 1]} { set shortest [list $c $length] }
+        }
+        dict incr quota [lindex $shortest 0]
+    }
+    foreach member [lsort -integer -index 2 [lsort -integer -index 1 $members]] {
+        set name [lindex $member 0]
+        set where [lrange $member 1 2]
+        set best {}
+        for {set c [expr {$g * $chains_per_group}]} {$c < ($g + 1) * $chains_per_group} {incr c} {
+            if {[dict get $quota $c] == 0} continue
+            set order [dict get $chain_order $c]
+            set previous [dict get $flop_place [lindex $order 0]]
+            for {set i 1} {$i < [llength $order]} {incr i} {
+                set next [dict get $flop_place [lindex $order $i]]
+                set cost [expr {[distance $previous $where] + [distance $where $next] - [distance $previous $next]}]
+                if {$best eq {} || $cost < [lindex $best 2]} { set best [list $c $i $cost] }
+                set previous $next
+            }
+        }
+        lassign $best c i
+        set order [dict get $chain_order $c]
+        set successor [[$block findInst [lindex $order $i]] findITerm SI]
+        set inst [$block findInst $name]
+        [$inst findITerm SI] connect [$successor getNet]
+        $successor disconnect
+        $successor connect [[$inst findITerm QN] getNet]
+        dict set chain_order $c [linsert $order $i $name]
+        dict incr quota $c -1
+    }
+}
+
+# Chain description, traced from each scan input
+proc scan_reached {net parity} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst $parity]
+        } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+            set step [string match INV* $master_name]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[scan_reached [$output getNet] [expr {($parity + $step) % 2}]]
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} { lappend found [list port $bterm $parity] }
+    }
+    return $found
+}
+set chain_lines {}
+set flop_lines {}
+set lengths {}
+for {set c 0} {$c < $group_count * $chains_per_group} {incr c} {
+    set g [dict get $chain_group $c]
+    set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+    set parity 0
+    set position 0
+    while 1 {
+        set reached [scan_reached $net $parity]
+        if {[llength $reached] != 1} { error "eco2: chain $c reaches {$reached} after position $position" }
+        lassign [lindex $reached 0] kind object parity
+        if {$kind eq "port"} break
+        lappend flop_lines "flop $c $position [string map {\\ {}} [$object getName]] $parity"
+        incr position
+        set net [[$object findITerm QN] getNet]
+        set parity [expr {($parity + 1) % 2}]
+    }
+    if {[$object getName] ne "scan_out\[$c\]"} { error "eco2: chain $c ends at [$object getName]" }
+    lappend chain_lines "chain $c $g shift_clk$g scan_in\[$c\] scan_out\[$c\] $position $parity"
+    lappend lengths $position
+}
+set stream [open $eco2_dir/scan_chains.txt w]
+puts $stream "# Scan description of [$block getName], generated by flow/eco2_functional.tcl from release 1.1's chains"
+puts $stream "# Every flop is an SDFH with only QN, so each stage inverts. A flop is"
+puts $stream "# inverted where it holds the complement of the bit shifted in at scan_in,"
+puts $stream "# and a chain's output is inverted where its length is odd."
+puts $stream "# chain CHAIN GROUP CLOCK SCAN_IN SCAN_OUT LENGTH OUTPUT_INVERTED"
+puts $stream "# flop CHAIN POSITION INSTANCE INVERTED (position 0 is next to scan_in)"
+puts $stream [join $chain_lines \n]
+puts $stream [join $flop_lines \n]
+close $stream
+set shortest [tcl::mathfunc::min {*}$lengths]
+set spread [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] - $shortest) / $shortest}]
+puts [format "eco2: chains of %d to %d flops, spread %.2f%%" $shortest [tcl::mathfunc::max {*}$lengths] $spread]
+if {$spread > $length_spread_limit_pct} { error "eco2: chain lengths spread by more than $length_spread_limit_pct%" }
+global_connect
+
+# Changed nets
+proc changed_nets {} {
+    set changed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $::start_signatures $name] || [dict get $::start_signatures $name] ne [net_signature $net]} {
+            dict set changed [string map {\\ {}} $name] $net
+        }
+    }
+    return $changed
+}
+
+# Repair on the placement
+# The copied cones keep synthesis's sizes and unbuffered fan-outs. Repair buffers and sizes them from
+# the sign-off parasitics of every unchanged net and the estimate of the rest. It moves no cell, removes
+# no buffer and leaves the clock tree as it is, and a mode is repaired only where it misses.
+proc repair_setup {} {
+    foreach mode {capture func bist} {
+        if {[worst_of_mode $mode -max] < 0} {
+            puts "eco2: repairing setup in $mode"
+            set_mode $mode
+            repair_timing -setup -skip_cell_moves -skip_buffer_removal -skip_last_gasp -skip_placing_again
+        }
+    }
+    set_mode $::flow_mode
+}
+proc repair_hold {} {
+    foreach mode $::timing_modes {
+        if {[worst_of_mode $mode -min] < 0} {
+            puts "eco2: repairing hold in $mode"
+            set_mode $mode
+            repair_timing -hold -hold_margin 5 -skip_cell_moves -skip_last_gasp -skip_placing_again
+        }
+    }
+    set_mode $::flow_mode
+}
+estimate_parasitics -placement
+read_spef_except [changed_nets]
+report_modes placed
+repair_design
+repair_setup
+legalise
+estimate_parasitics -placement
+read_spef_except [changed_nets]
+report_modes repaired
+save_stage 11_eco2_placed
+
+# Routing
+# Only the nets whose pins changed or moved lose their wires and are routed again, with the release's
+# layer adjustments. As in the release's global route stage, any gcell edge over its capacity stops the
+# stage, after the report and the placed DEF for its picture are written. The router reports the markers
+# of an earlier route (release 1.1's among them) where its own route leaves none, so they are cleared
+# before each route.
+proc congested_boxes {report} {
+    if {![file exists $report]} {
+        close [open $report w]
+        return {}
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set boxes {}
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+    if {[llength $boxes] != [regexp -all {violation type:} $text]} { error "eco2: $report has entries without a box" }
+    return $boxes
+}
+proc stop_on_congestion {report label} {
+    set boxes [congested_boxes $report]
+    if {[llength $boxes] > 0} {
+        write_def $::eco2_dir/11_eco2.$label.def
+        error "eco2: $label global route: [llength $boxes] gcell edges over capacity, see $report"
+    }
+}
+set rerouted {}
+proc drop_wires {nets} {
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set ::rerouted $name 1
+    }
+}
+proc clear_route_markers {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+}
+# A route that leaves a few edges over capacity is tried again after the new and resized cells within 2 um
+# of those edges are legalised away from them, up to three times; unchanged cells stay locked. With more
+# edges over, the cells pushed away crowd the rows beyond: release 1.2's 704 edges grew to 2,212 and then
+# 4,640, so such a route stops at once. The fallback after a failed incremental route routes every signal
+# net again in each try, as release 1.1 did.
+set congestion_report $eco2_dir/11_eco2.$route_mode.congestion.rpt
+set route_tries 3
+set few_edges 50
+set keep_out {}
+for {set try 1} {1} {incr try} {
+    clear_route_markers
+    file delete $congestion_report
+    if {$route_mode eq "full"} {
+        set every {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} { dict set every [string map {\\ {}} [$net getName]] $net }
+        }
+        drop_wires $every
+        puts "eco2: route $try: every signal net, [dict size $every]"
+        global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+    } else {
+        set changed [changed_nets]
+        drop_wires $changed
+        puts "eco2: route $try: [dict size $changed] nets changed since release 1.1"
+        global_route -end_incremental -congestion_report_file $congestion_report -verbose
+    }
+    set boxes [congested_boxes $congestion_report]
+    if {[llength $boxes] == 0 || [llength $boxes] > $few_edges || $try == $route_tries} break
+    file copy -force $congestion_report $eco2_dir/11_eco2.$route_mode.$try.congestion.rpt
+    write_def $eco2_dir/11_eco2.$route_mode.$try.def
+    puts "eco2: route $try: [llength $boxes] gcell edges over capacity; the cells that moved keep 2 um away from them"
+    if {$route_mode eq "incremental"} { global_route -start_incremental }
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        lappend keep_out [list [expr {round(($x1 - 2.0) * $micron)}] [expr {round(($y1 - 2.0) * $micron)}] \
+            [expr {round(($x2 + 2.0) * $micron)}] [expr {round(($y2 + 2.0) * $micron)}]]
+    }
+    legalise $keep_out
+}
+stop_on_congestion $congestion_report $route_mode
+estimate_parasitics -global_routing
+read_spef_except [changed_nets]
+report_modes global
+# Detailed routing starts only with setup nearly met on the global routes.
+write_db $eco2_dir/11_eco2_global.odb
+foreach mode {capture func} {
+    if {[worst_of_mode $mode -max] < -30} {
+        set_mode $mode
+        report_checks -path_delay max -group_path_count 10 -format end
+        report_checks -path_delay max -fields {capacitance slew fanout} -digits 1
+        error "eco2: $mode misses setup by more than 30 ps at global route"
+    }
+}
+detailed_route -output_drc $eco2_dir/11_eco2.route.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -verbose 1
+proc extract_wires {label} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::eco2_dir/11_eco2.$label.spef
+    read_spef $::eco2_dir/11_eco2.$label.spef
+}
+extract_wires routed
+report_modes routed
+save_stage 11_eco2_routed
+
+# Repair of the routed layout, only in the modes that miss
+set repair_signatures {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set repair_signatures [$net getName] [net_signature $net] }
+}
+set standing {}
+set standing_master {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend standing [$inst getName]
+        dict set standing_master [$inst getName] [[$inst getMaster] getName]
+    }
+}
+global_route -start_incremental
+repair_setup
+repair_hold
+legalise
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $repair_signatures $name] || [dict get $repair_signatures $name] ne [net_signature $net]} {
+        dict set touched [string map {\\ {}} $name] $net
+    }
+}
+drop_wires $touched
+puts "eco2: repair: [dict size $touched] nets to route again"
+set repair_report $eco2_dir/11_eco2.repair.congestion.rpt
+file delete $repair_report
+clear_route_markers
+global_route -end_incremental -congestion_report_file $repair_report
+stop_on_congestion $repair_report repair
+detailed_route -output_drc $eco2_dir/11_eco2.repair.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -verbose 1
+
+# Fill and results
+set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement $filler_masters
+global_connect
+check_placement
+extract_wires after
+report_modes after
+check_supplies $eco2_dir/11_eco2.supply
+report_design_area
+save_stage 11_eco2
+write_verilog $eco2_dir/11_eco2.v
+
+# Changes against release 1.1
+set added 0
+set resized 0
+set relocated 0
+set final_cells {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match FILLER* $master_name]} continue
+    set name [$inst getName]
+    dict set final_cells $name 1
+    if {![dict exists $start_cells $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $start_cells $name] start_master start_place start_orient
+    if {$master_name ne $start_master} { incr resized }
+    if {[$inst getLocation] ne $start_place || [$inst getOrient] ne $start_orient} { incr relocated }
+}
+set gone 0
+dict for {name start} $start_cells {
+    if {![string match FILLER* [lindex $start 0]] && ![dict exists $final_cells $name]} { incr gone }
+}
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_signature $net]} { incr rewired }
+}
+set renamed [dict size $renamed_flops]
+puts "eco2: cells added [expr {$added - $renamed}], removed [expr {$gone - $renamed}], renamed $renamed, resized $resized, moved $relocated"
+puts "eco2: nets rerouted [dict size $rerouted] by the $route_mode route, $rewired nets with other wires than in release 1.1"

@@ -215,3 +215,18 @@ their rates with no extra storage. We leave that for a later release too.
 
 The bench prints the run-length figures and sign-off judges them as goals,
 so the runs of two and four miss at sign-off and are listed as open.
+
+The ECO as attempted
+--------------------
+
+``make eco2-layout`` resynthesizes the patched copy, finds and proves the
+patch against the netlist of release 1.1's layout, and runs
+``flow/eco2_functional.tcl`` on release 1.1's final database. The patch is
+far larger than the change: 14,438 cells for 3,773 changed inputs, because
+the intake's 983 queue registers follow the event queue's ready again and the
+beat selection and the send queue are new. The new flops are stitched into
+their groups' chains within 2%, but the global route overflows around the
+in-flight SRAMs, whose 512 read data pins now feed the descriptor as well as
+the notice walk (run 11). The stage stops there, as the issue asks, and
+release 1.2 has no layout yet.
+

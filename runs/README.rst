@@ -108,7 +108,16 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - as run 09
      - 0
      - 12,218 (cells), 50,167 die
+   * - 11 release 1.2, RTL, bench, model; ECO stage attempted
+     - c09c395 (RTL and bench), b1a9ef2 (ECO stage)
+     - patched RTL: bench, coverage and mutants pass in sign-off (--only); ECO stage stopped at global route
+     -
+     -
+     -
+     - incremental route 4,790 edges, full route 3 to 7 edges
+     -
+     - 68,943 synthesized cells
 
 Records: ``01_first_synthesis.rst``, ``02_trial_placement.rst``, ``03_first_full_pass.rst``
-(runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08), ``09_release_1_1_eco.rst`` (run 09), ``10_make_signoff_fresh_clone.rst`` (run 10). Pictures of run 08: ``layout.png``
-(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. Pictures of run 09: ``layout_1_1.png`` and ``routed_1_1.png``; of run 10: ``routing_use_1_1.png``. ``signoff.csv`` holds the figures of the last recorded sign-off of each configuration (flc from run 07, flc-eco from run 09).
+(runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08), ``09_release_1_1_eco.rst`` (run 09), ``10_make_signoff_fresh_clone.rst`` (run 10), ``11_release_1_2_rtl.rst`` (run 11). Pictures of run 08: ``layout.png``
+(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. Pictures of run 09: ``layout_1_1.png`` and ``routed_1_1.png``; of run 10: ``routing_use_1_1.png``; of run 11: ``eco2_incremental_route_congestion.png`` and ``eco2_full_route_congestion.png``. ``signoff.csv`` holds the figures of the last recorded sign-off of each configuration (flc from run 07, flc-eco from run 09).

@@ -21,7 +21,8 @@ final layout (run 09, `runs/layout_1_1.png`; its routed wiring is
 
 ## Targets and results
 
-Two releases stand. Release 1.0 is the layout of run 08 (commit 8ede64c),
+Two releases are signed off; release 1.2's RTL and bench are done and its
+layout is not (section Release 1.2). Release 1.0 is the layout of run 08 (commit 8ede64c),
 rebuilt in run 09 and signed off again with `--release`. Release 1.1 is its
 functional ECO, made on release 1.0's routed database so that keys of one
 directory set keep one event per two cycles (below and
@@ -69,6 +70,56 @@ estimates.
 | Four-state check | no unknown at outputs after reset | 0 unknown of 14,014 samples, RTL and netlist | 0 of 14,014, patched RTL and ECO netlist | met (own check) |
 | Bench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% and 100%; 28 of 30 and 19 of 20 | 12 runs pass (patched bench); 100% and 100%; 28 of 30 and 19 of 20 | met |
 | Hand-off views | every view built and read back | GDS, LEF, Liberty (func, shift, capture at SS and FF), netlists, SPEF, SDC per mode, scan description; 21 read-back checks pass, SDC slack within 0.74 ps of sign-off | the same views from the ECO layout in `build/eco/views` (`make views`); 21 read-back checks pass, SDC slack within 0.16 ps of sign-off | met |
+
+## Release 1.2
+
+Release 1.2 is the functional ECO of release 1.1 that closes design review
+E7 and the run cost of E4 for runs of three (`doc/release_1_2.rst`; review
+findings G1 to G12 in `doc/design_review.rst`). Buckets that fill in
+consecutive slots no longer freeze the pipeline: the snapshot register is
+freed at the hand-over and descriptors are sent from the in-flight store's
+record SRAMs through a send queue with one place per entry and three beat
+registers. An event of the same key may follow an event that stage 2 may
+keep, and waits in a follower register if it is kept. Its RTL and bench are
+the patches `eco/rtl2.patch` and `eco/tb2.patch`, applied after release 1.1's
+(`make eco2-sources`, copy in `build/eco2/src`). Its record so far is run 11
+(`runs/11_release_1_2_rtl.rst`).
+
+| Pattern (release 1.2 bench, run 11) | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|---|
+| one key a set; two to four keys of one set, fills spread | 2 | 2.000; 4.000 | 2.000 | 2.000 |
+| two, three, four keys of one set from empty buckets | 2 | 4.062, 4.083, 4.094 | 2.125, 2.167, 2.188 | 2.000 |
+| 2, 4, 16 keys of different sets from empty buckets | 2 | 2.125, 2.188, 2.234 | 2.125, 2.188, 2.234 | 2.000 |
+| runs of 2, same set / other set (cycles a run) | 3 | 6 / 4 | 4 / 4 | 4 / 4 |
+| runs of 3 | 4 | 6 / 4 | 6 / 4 | 4 / 4 |
+| runs of 4 | 5 | 8 / 6 | 6 / 6 | 6 / 6 |
+| same bucket (cycles per event) | 1 | 1.000 | 1.000 | 1.000 |
+| stripes per insertion | at most 1/16 | met | met | met (64 for 1,057 with sixteen keys) |
+
+- Checks on the patched RTL: `make eco2-bench` passes (design, and 20 of 20
+  bench items, twelve runs); coverage 100% of 1,119 lines and 547 branches;
+  mutants 28 of 30 and 20 of 20 (sign-off `--only
+  design,bench,coverage,mutants`, run 11; the survivors are release 1.0's
+  two, answered in the design review); `make model` 17 runs without a
+  counterexample, six of them for release 1.2.
+- Open: runs of two and four take 4 and 6 cycles against 3 and 5 in every
+  release (`signoff/pending`, row release-1.2-even-runs), because a new key
+  enters only behind an empty stage 2 in an odd cycle; sign-off's goals for
+  these four figures will fail. The flush tests that catch release 1.2's two
+  new mutant survivors place only set 43 in stage 3 at the flush.
+- Layout: not built yet. `make eco2-layout` (`flow/eco2_functional.tcl` on
+  release 1.1's `build/eco/10_final.odb`) finds and proves the patch
+  (14,438 cells, 845 of them flops, for 3,773 changed register and macro
+  inputs; the intake's 983 queue registers change again with the event
+  queue's ready), places it with every unchanged cell locked and stitches the
+  new flops into their groups' chains (532 to 542 flops, 1.88%). Its
+  incremental route of the 25,626 changed nets overflowed by 4,790 gcell
+  edges around the in-flight SRAMs, where the new read data fan out to the
+  beat registers (`runs/eco2_incremental_route_congestion.png`), and the
+  full route as fallback still left 3 to 7 edges
+  (`runs/eco2_full_route_congestion.png`), so the stage stops and there is no
+  release 1.2 layout, sign-off (`flc-eco2`), shift workload, own check,
+  views or same-bucket power yet. `make views` still builds release 1.1's.
 
 ## Release 1.1
 

@@ -203,13 +203,16 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Use
 
     make ci          # what CI runs: bench and mutants on the RTL, flow through global placement,
-                     # equivalence, early sign-off, floorplan and scan checks, and release 1.1's
-                     # bench on the patched copy
+                     # equivalence, early sign-off, floorplan and scan checks, and the benches of
+                     # releases 1.1 and 1.2 on their patched copies
     make model       # protocol models (outside CI)
     make signoff     # every stage from a clean checkout to GDS, the whole sign-off on both
                      # workloads, the own checks, the views' read-back and the reports, for
-                     # release 1.0 and then for release 1.1 (make eco-signoff)
+                     # release 1.0, then release 1.1 (make eco-signoff) and release 1.2 (make
+                     # eco2-signoff, which fails while release 1.2 has no layout)
     make eco-layout  # release 1.1: the functional ECO of release 1.0 in build/eco
+    make eco2-layout # release 1.2: the functional ECO of release 1.1 in build/eco2 (stops at
+                     # its global route, run 11); make eco2-bench runs its bench
     make views       # hand-off views of release 1.1 in build/eco/views (make views-check reads
                      # them back); make layout-views builds release 1.0's in build/flc/views
     make reports     # pictures, SRAM clock arrivals, drop maps and cells by unit in build/reports
@@ -223,7 +226,7 @@ The test command, which CI runs, is `make ci`.
 | `rtl/` | the RTL, one module per file |
 | `models/` | behavioural models of the three SRAM macros, with fault plusargs for BIST |
 | `tb/` | testbench and reference model of release 1.0 (locked) |
-| `eco/` | release 1.1's RTL and bench patches |
+| `eco/` | the RTL and bench patches of releases 1.1 and 1.2 |
 | `tests/` | four-state and access-count harnesses, meeting cases |
 | `model/` | protocol models and their runner |
 | `constraints/` | SDC by mode |

@@ -104,6 +104,17 @@ one bucket with completions returning at once, the entries now free about
 seven cycles later per stripe than in release 1.1, and the 48 entries take
 longer to run out than any bench pattern lasts.
 
+Beat selection. Beats 1 and 2 are row bits 0 to 255, which the first record
+SRAM holds, and beats 3 and 4 are bits 256 to 511, in the second. Each SRAM's
+pair is selected by 128 AO22 kit cells of its own (``u_first_pair`` and
+``u_second_pair`` in ``g_beat_bit``), and one OR level with the header joins
+them ahead of the beat registers. Written as one case statement, as in the
+first build, synthesis merged the four selections into AO332 and OA332 gates
+that took bits of both SRAMs, and all 512 read data nets ran to the beat
+registers near the east edge over and around both SRAMs, whose pins are on
+their west edges; the global route then overflowed there (run 11 and the
+first tries of run 12). With the kit cells, each SRAM sends 128 wires.
+
 Both the read again and the beat load have no cycle to spare: the request
 comes from flops in the cycle after the transfer that frees the register, and
 the read data go straight into the beat register. Neither path may take a

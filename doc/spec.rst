@@ -329,6 +329,11 @@ the in-flight store, which writes its records to the record SRAMs. In release
 one place for each entry. The stripe at the head of the queue is sent as five
 descriptor beats, the header from the entry's key and count and the record
 beats from one read of the entry's SRAM row, through three beat registers.
+Each record SRAM's two record beats are selected by AO22 kit cells of their
+own, which synthesis cannot merge with the other SRAM's bits, so that 128
+wires leave each SRAM for the beat registers rather than all 512 read data
+bits (the layout's routes overflowed around the SRAMs with the merged
+selection; run 12).
 Releases 1.0 and 1.1 send the beats from the snapshot register, which stays
 busy until its last record beat is in a beat register. Back-pressure runs one
 way only. A full in-flight table keeps the snapshot waiting in stage 5, which

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/flc.sv b/rtl/flc.sv
---- a/rtl/flc.sv	2026-12-23 21:07:05.438278326 +0000
-+++ b/rtl/flc.sv	2026-12-24 00:46:57.803315137 +0000
+--- a/rtl/flc.sv	2026-12-24 06:18:39.961181667 +0000
++++ b/rtl/flc.sv	2026-12-24 06:18:39.966347476 +0000
 @@ -287,8 +287,21 @@
    logic [ROW_W-1:0]        snap_records;
    logic [SEQ_W-1:0]        snap_seq;
@@ -61,8 +61,8 @@ diff -ruN a/rtl/flc.sv b/rtl/flc.sv
      .cpl_ready      (cpl_ready),
      .cpl_data       (cpl_data),
 diff -ruN a/rtl/flc_directory.sv b/rtl/flc_directory.sv
---- a/rtl/flc_directory.sv	2026-12-23 21:21:05.483744608 +0000
-+++ b/rtl/flc_directory.sv	2026-12-24 00:33:08.764606410 +0000
+--- a/rtl/flc_directory.sv	2026-12-24 06:18:39.963051657 +0000
++++ b/rtl/flc_directory.sv	2026-12-24 06:18:39.966412428 +0000
 @@ -9,6 +9,9 @@
  // takes the ways that the events ahead hold from stages 4 and 5 (the way
  // bypass), and an event that would evict while such a way is held waits in
@@ -199,8 +199,8 @@ diff -ruN a/rtl/flc_directory.sv b/rtl/flc_directory.sv
                 & (slot_odd | (~(join3 | join4 | join5) & (s2.op == OP_DIRTY) & ~|way_hit & ~|way_free
                                & (bypass4 | bypass5)));
 diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
---- a/rtl/flc_inflight.sv	2026-12-23 21:07:05.438470857 +0000
-+++ b/rtl/flc_inflight.sv	2026-12-24 02:22:14.924274125 +0000
+--- a/rtl/flc_inflight.sv	2026-12-24 06:18:39.961361724 +0000
++++ b/rtl/flc_inflight.sv	2026-12-24 06:18:39.967073535 +0000
 @@ -3,7 +3,9 @@
  // two 64x256 SRAMs. A new entry also takes the younger events of its key that passed before it began to
  // match, from a shadow of recent broadcasts that the applied sequence numbers retire. A completion
@@ -402,8 +402,8 @@ diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
          walk_select[e] <= check_entry == ENTRY_W'(e);
        end
 diff -ruN a/rtl/flc_stripe_issue.sv b/rtl/flc_stripe_issue.sv
---- a/rtl/flc_stripe_issue.sv	2026-12-23 21:07:05.438470857 +0000
-+++ b/rtl/flc_stripe_issue.sv	2026-12-24 01:19:47.457839281 +0000
+--- a/rtl/flc_stripe_issue.sv	2026-12-24 06:18:39.962380260 +0000
++++ b/rtl/flc_stripe_issue.sv	2026-12-24 06:18:39.966482559 +0000
 @@ -1,12 +1,16 @@
 -// Stripe issue: holds one snapshot, hands it to the in-flight store, which
 -// names its stripe tag, and sends it as a descriptor of a header and four
@@ -537,7 +537,7 @@ diff -ruN a/rtl/flc_stripe_issue.sv b/rtl/flc_stripe_issue.sv
      end
    end
  
-@@ -112,63 +91,256 @@
+@@ -112,63 +91,288 @@
        snap_seq <= load_seq;
        snap_records <= load_records;
      end
@@ -666,15 +666,47 @@ diff -ruN a/rtl/flc_stripe_issue.sv b/rtl/flc_stripe_issue.sv
 +  assign fill = header_fill | record_fill;
 +  assign pop = record_fill & (beat == 3'(BEATS - 1));
 +
-+  always_comb begin
-+    case (beat)
-+      3'd1: beat_data = row_data[127:0];
-+      3'd2: beat_data = row_data[255:128];
-+      3'd3: beat_data = row_data[383:256];
-+      3'd4: beat_data = row_data[511:384];
-+      default: beat_data = {97'd0, head[QUEUE_W-1 -: 2], send_count, head[STRIPE_TAG_W-1:0], send_key};
-+    endcase
++  // Beat selection
++  // Beats 1 and 2 come from the first record SRAM (row bits 0 to 255) and
++  // beats 3 and 4 from the second (256 to 511). Each SRAM's pair is selected
++  // by its own AO22 kit cells, which synthesis cannot merge with the other
++  // SRAM's bits, so that 128 wires leave each SRAM for the beat registers
++  // instead of 256: with the merged selection of the first build, the read
++  // data of both SRAMs crossed the die and the routes overflowed around them.
++  logic         select_1;
++  logic         select_2;
++  logic         select_3;
++  logic         select_4;
++  logic         select_header;
++  logic [127:0] first_pair;
++  logic [127:0] second_pair;
++  logic [127:0] header_beat;
++
++  assign select_1 = beat == 3'd1;
++  assign select_2 = beat == 3'd2;
++  assign select_3 = beat == 3'd3;
++  assign select_4 = beat == 3'd4;
++  assign select_header = ~(select_1 | select_2 | select_3 | select_4);
++  assign header_beat = {97'd0, head[QUEUE_W-1 -: 2], send_count, head[STRIPE_TAG_W-1:0], send_key};
++
++  for (genvar b = 0; b < 128; b++) begin : g_beat_bit
++    AO22x2_ASAP7_75t_R u_first_pair (
++      .A1 (row_data[b]),
++      .A2 (select_1),
++      .B1 (row_data[128 + b]),
++      .B2 (select_2),
++      .Y  (first_pair[b])
++    );
++    AO22x2_ASAP7_75t_R u_second_pair (
++      .A1 (row_data[256 + b]),
++      .A2 (select_3),
++      .B1 (row_data[384 + b]),
++      .B2 (select_4),
++      .Y  (second_pair[b])
++    );
 +  end
++
++  assign beat_data = first_pair | second_pair | (header_beat & {128{select_header}});
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -784,10 +816,9 @@ diff -ruN a/rtl/flc_stripe_issue.sv b/rtl/flc_stripe_issue.sv
 +        desc_data[part*SLICE +: SLICE] = desc_data[part*SLICE +: SLICE]
 +                                       | (beat_store[r][part*SLICE +: SLICE] & {SLICE{read_pointer[part][r]}});
 +      end
-     end
++    end
 +    desc_last = |(beat_last & read_pointer[0]);
-   end
--  assign desc_last = beat_last[read_pointer[0]];
++  end
 +
 +  // The stripe is in flight once its last beat has transferred. The entry at
 +  // the pins is registered in every cycle and marked by stripe_sent, so
@@ -798,8 +829,9 @@ diff -ruN a/rtl/flc_stripe_issue.sv b/rtl/flc_stripe_issue.sv
 +    pins_entry = '0;
 +    for (int r = 0; r < BEAT_REGS; r++) begin
 +      pins_entry = pins_entry | (beat_entry[r] & {6{read_pointer[0][r]}});
-+    end
-+  end
+     end
+   end
+-  assign desc_last = beat_last[read_pointer[0]];
 +
 +  always_ff @(posedge clk) begin
 +    send_done_entry <= pins_entry;

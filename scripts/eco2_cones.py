@@ -300,6 +300,10 @@ def main():
         if function in TIE:
             return constant(str(TIE[function]))
         if eco.sequential(master):
+            # A net around a suspected cell that a new register drives is that register's output, which
+            # the signature lookup above skips for such nets.
+            if register_name(name) in register_cells:
+                return {"new": register_cells[register_name(name)]["net"]}
             full = release.registers.get(register_name(name))
             if full is None or full not in layout.cells:
                 fail(f"register {register_name(name)} is not in the layout")

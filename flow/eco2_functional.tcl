@@ -465,20 +465,75 @@ foreach name $swept_or_standing {
 # A large patch does not fit into the rows around its anchors: release 1.2's 14,437 cells, legalised
 # from there, pushed 4,246 cells more than 12 rows away and overflowed 4,790 gcell edges. Past a few
 # thousand cells the placer spreads the new cells first, with every standing cell locked.
+# Release 1.2's new cells gather at the pin edges of the in-flight SRAMs, whose read data nets now also
+# run to the descriptor's beat registers near the east edge. New cells keep 3 um off every macro edge
+# that carries pins of a net that the patch reaches, so that those pins keep their rows for access, and
+# the spreading is repeated after repair, whose buffers land beside the pins that they drive. With both,
+# the first full route of run 12 left 2 gcell edges over capacity, against 10 with the keep-out alone.
+# (-routability_driven was tried with -incremental and gave the same placement, so it is not used.)
 set spread_threshold 3000
-if {[llength $new_cells] > $spread_threshold} {
+set pin_edge_keep_out 3.0
+proc pin_edge_boxes {cells} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set new_cell {}
+    foreach inst $cells { dict set new_cell $inst 1 }
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set west 0; set east 0; set south 0; set north 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set reached 0
+            foreach other [$net getITerms] {
+                if {[dict exists $new_cell [$other getInst]]} { set reached 1; break }
+            }
+            if {!$reached} continue
+            set pin [$iterm getBBox]
+            set side [lindex [lsort -real -index 1 [list \
+                [list west [expr {[$pin xMin] - [$box xMin]}]] [list east [expr {[$box xMax] - [$pin xMax]}]] \
+                [list south [expr {[$pin yMin] - [$box yMin]}]] [list north [expr {[$box yMax] - [$pin yMax]}]]]] 0 0]
+            incr $side
+        }
+        set margin [expr {round($::pin_edge_keep_out * $micron)}]
+        if {$west} { lappend boxes [list [expr {[$box xMin] - $margin}] [$box yMin] [$box xMin] [$box yMax]] }
+        if {$east} { lappend boxes [list [$box xMax] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]] }
+        if {$south} { lappend boxes [list [$box xMin] [expr {[$box yMin] - $margin}] [$box xMax] [$box yMin]] }
+        if {$north} { lappend boxes [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $margin}]] }
+        if {$west + $east + $south + $north} {
+            puts "eco2: [$inst getName]: new cells keep $::pin_edge_keep_out um off its pin edges\
+                (pins reached: west $west, east $east, south $south, north $north)"
+        }
+    }
+    return $boxes
+}
+proc spread_new_cells {keep_out} {
+    if {[llength $::new_cells] <= $::spread_threshold} return
+    set block [ord::get_db_block]
     set locked {}
-    foreach name $standing {
+    foreach name $::standing {
         set inst [$block findInst $name]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {$inst eq "NULL"} continue
+        if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq [dict get $::standing_master $name]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
-    global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
+    set blockages {}
+    foreach box $keep_out { lappend blockages [odb::dbBlockage_create $block {*}$box] }
+    global_placement -incremental -density $::place_density -pad_left 1 -pad_right 1
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-legalise
+set macro_keep_out {}
+if {[llength $new_cells] > $spread_threshold} {
+    set macro_keep_out [pin_edge_boxes $new_cells]
+    spread_new_cells $macro_keep_out
+}
+legalise $macro_keep_out
 
 # Scan groups of the new flops
 # Release 1.1's chains give each flop its group, and the groups are strips from west to east. A new
@@ -890,12 +945,24 @@ proc repair_hold {} {
     }
     set_mode $::flow_mode
 }
+# Spreading moves cells that repair has sized and buffered, so repair runs again on the new places.
+proc repair_after_spread {} {
+    if {[llength $::new_cells] <= $::spread_threshold} return
+    estimate_parasitics -placement
+    read_spef_except [changed_nets]
+    repair_setup
+    legalise $::macro_keep_out
+}
 estimate_parasitics -placement
 read_spef_except [changed_nets]
 report_modes placed
 repair_design
 repair_setup
-legalise
+# Repair adds buffers beside the pins that it buffers, the SRAMs' too, so the new and repaired cells are
+# spread once more, as before repair.
+spread_new_cells $macro_keep_out
+legalise $macro_keep_out
+repair_after_spread
 estimate_parasitics -placement
 read_spef_except [changed_nets]
 report_modes repaired
@@ -940,15 +1007,17 @@ proc clear_route_markers {} {
     set markers [[ord::get_db_block] findMarkerCategory "Global route"]
     if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 }
-# A route that leaves a few edges over capacity is tried again after the new and resized cells within 2 um
-# of those edges are legalised away from them, up to three times; unchanged cells stay locked. With more
-# edges over, the cells pushed away crowd the rows beyond: release 1.2's 704 edges grew to 2,212 and then
-# 4,640, so such a route stops at once. The fallback after a failed incremental route routes every signal
-# net again in each try, as release 1.1 did.
+# A route that leaves a few edges over capacity is tried again after the new and resized cells are spread
+# once more with those edges and 2 um around them kept free, and repaired again, up to eight times; unchanged cells stay
+# locked. Legalising the cells away from the edges alone, as first written, crowded the rows beyond: full
+# routes went from 7 edges to 13 and 24, from 10 to 12 and 8, and from 2 to 4 and 7. With more than 50
+# edges over a route stops at once: release 1.2's incremental route of 704 edges grew to 2,212 and then
+# 4,640. The fallback after a failed incremental route routes every signal net again in each try, as
+# release 1.1 did.
 set congestion_report $eco2_dir/11_eco2.$route_mode.congestion.rpt
-set route_tries 3
+set route_tries 8
 set few_edges 50
-set keep_out {}
+set keep_out $macro_keep_out
 for {set try 1} {1} {incr try} {
     clear_route_markers
     file delete $congestion_report
@@ -970,14 +1039,16 @@ for {set try 1} {1} {incr try} {
     if {[llength $boxes] == 0 || [llength $boxes] > $few_edges || $try == $route_tries} break
     file copy -force $congestion_report $eco2_dir/11_eco2.$route_mode.$try.congestion.rpt
     write_def $eco2_dir/11_eco2.$route_mode.$try.def
-    puts "eco2: route $try: [llength $boxes] gcell edges over capacity; the cells that moved keep 2 um away from them"
+    puts "eco2: route $try: [llength $boxes] gcell edges over capacity; the new cells are spread again 2 um away from them"
     if {$route_mode eq "incremental"} { global_route -start_incremental }
     foreach box $boxes {
         lassign $box x1 y1 x2 y2
         lappend keep_out [list [expr {round(($x1 - 2.0) * $micron)}] [expr {round(($y1 - 2.0) * $micron)}] \
             [expr {round(($x2 + 2.0) * $micron)}] [expr {round(($y2 + 2.0) * $micron)}]]
     }
+    spread_new_cells $keep_out
     legalise $keep_out
+    repair_after_spread
 }
 stop_on_congestion $congestion_report $route_mode
 estimate_parasitics -global_routing
@@ -1020,7 +1091,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_setup
 repair_hold
-legalise
+legalise $macro_keep_out
 set touched {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue

@@ -283,23 +283,33 @@ $(ECO2_BUILD)/patch/patch.tcl: $(ECO2_BUILD)/resynth/flc.v $(ECO_BUILD)/patch/pa
 	@grep -E 'endpoints changed|registers added|cells to add|eco_patch' $(ECO2_BUILD)/patch.log | tail -4
 
 # The stage starts its repair from the parasitics of release 1.1's sign-off run, and routes only the nets
-# whose pins changed or moved. ECO2_ROUTE=full routes every signal net again, as release 1.1 did, and is
-# the fallback after a failed incremental route, whose report, picture and log stay beside it.
+# whose pins changed or moved. Where that incremental route overflows, the stage stops with its report,
+# log and congestion pictures, and the recipe runs it again with every signal net routed again, as release
+# 1.1 did (ECO2_ROUTES lists the tries in order). The report of the route that passed is copied to
+# 11_eco2.congestion.rpt for the reports.
 ECO2_START_SPEF ?= build/signoff/flc-eco/parasitics
-ECO2_ROUTE ?= incremental
-ECO2_CONGESTION_REPORT = $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).congestion.rpt
+ECO2_ROUTES ?= incremental full
+ECO2_CONGESTION_REPORT = $(ECO2_BUILD)/11_eco2.congestion.rpt
 # Congestion pictures of every route that overflowed, each from its report and the placed DEF
-ECO2_CONGESTION_PICTURES = for def in $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE)*.def $(ECO2_BUILD)/11_eco2.repair.def; do \
+ECO2_CONGESTION_PICTURES = for def in $(ECO2_BUILD)/11_eco2.$$route*.def $(ECO2_BUILD)/11_eco2.repair.def; do \
     [ -f "$$def" ] || continue; \
     $(PYTHON) scripts/finish_picture.py $$def --tech $(FLC_PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(FLC_GDS_LEFS)) \
         --layers $(FLC_PLATFORM)/KLayout/asap7.lyp --show 19 --show 235 --markers $${def%.def}.congestion.rpt \
         --width 800 --output $${def%.def}.congestion.png || exit 1; \
     done
 $(ECO2_BUILD)/11_eco2.odb: $(ECO2_BUILD)/patch/patch.tcl $(ECO_BUILD)/10_final.odb $(ECO2_STAMPS)/eco2_layout.sha
-	rm -f $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE)*.def $(ECO2_BUILD)/11_eco2.repair.def $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE)*.png \
-	    $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).*.congestion.rpt
-	FLC_RESULTS=$(abspath $(ECO_BUILD)) FLC_ECO2_RESULTS=$(abspath $(ECO2_BUILD)) FLC_ECO2_SPEF=$(abspath $(ECO2_START_SPEF)) \
-	    FLC_ECO2_ROUTE=$(ECO2_ROUTE) $(LAYPNR) -exit flow/eco2_functional.tcl > $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).log 2>&1 \
-	    || { tail -30 $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).log; $(ECO2_CONGESTION_PICTURES); exit 1; }
-	$(ECO2_CONGESTION_PICTURES)
-	@grep -E '^eco2:|^(before|after):' $(ECO2_BUILD)/11_eco2.$(ECO2_ROUTE).log
+	@rm -f $(ECO2_CONGESTION_REPORT) $(ECO2_BUILD)/11_eco2.repair.def
+	@for route in $(ECO2_ROUTES); do \
+	    rm -f $(ECO2_BUILD)/11_eco2.$$route*.def $(ECO2_BUILD)/11_eco2.$$route*.png $(ECO2_BUILD)/11_eco2.$$route.*congestion.rpt; \
+	    echo "eco2: $$route route, log in $(ECO2_BUILD)/11_eco2.$$route.log"; \
+	    if FLC_RESULTS=$(abspath $(ECO_BUILD)) FLC_ECO2_RESULTS=$(abspath $(ECO2_BUILD)) FLC_ECO2_SPEF=$(abspath $(ECO2_START_SPEF)) \
+	        FLC_ECO2_ROUTE=$$route $(LAYPNR) -exit flow/eco2_functional.tcl > $(ECO2_BUILD)/11_eco2.$$route.log 2>&1; then \
+	        $(ECO2_CONGESTION_PICTURES); \
+	        cp $(ECO2_BUILD)/11_eco2.$$route.congestion.rpt $(ECO2_CONGESTION_REPORT); \
+	        grep -E '^eco2:|^(before|after):' $(ECO2_BUILD)/11_eco2.$$route.log; \
+	        exit 0; \
+	    fi; \
+	    tail -30 $(ECO2_BUILD)/11_eco2.$$route.log; \
+	    $(ECO2_CONGESTION_PICTURES); \
+	    echo "eco2: the $$route route failed; its log, congestion reports and pictures stay in $(ECO2_BUILD)"; \
+	done; exit 1

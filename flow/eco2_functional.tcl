@@ -748,25 +748,57 @@ if {[tcl::mathfunc::max {*}$by_place] - [tcl::mathfunc::min {*}$by_place] > $ban
 }
 
 # Clock and scan enable of the new flops
-# Each takes the nearest leaf, by the place of the leaf's driver, that has room: a fifth more sinks than
-# it drives, and two at least. With no such bound the spilled flops of release 1.2 crowded the leaves at
-# the strip edges, whose late clocks then missed hold by 100 ps at placement.
+# Each takes the nearest scan enable leaf, by the place of the leaf's driver, that has room: a fifth more
+# sinks than it drives, and two at least. With no such bound the spilled flops of release 1.2 crowded the
+# leaves at the strip edges, whose late clocks then missed hold by 100 ps at placement.
+# A new flop joins a clock leaf of its clock and group that has room in the same way only if it lies
+# within 3 um of the box of the leaf's sinks, so that no leaf's wire grows by more than that. The others
+# are gathered into clusters of at most 8 flops within 8 um of the first, and each cluster gets a leaf of
+# its own: a copy of the driver of the nearest leaf whose parent net has room for it, with every input on
+# the same net (a clock gate stays a gate of the same enable), placed at the cluster's centre. In run 12's first build every
+# new flop joined a leaf with room wherever it was, leaves took flops up to 150 um away, and sign-off found
+# 715 flops over the clock slew limit (123 ps against 60 at TT). With a reach of 20 um from the leaf's
+# driver and clusters of 12 within 12 um, 11 leaves still reached 74 to 106 ps at SS (release 1.1: 50).
+set leaf_margin [expr {3 * $micron}]
+set cluster_span [expr {8 * $micron}]
+set cluster_size 8
 proc leaf_room {net} {
     if {![dict exists $::room [$net getName]]} {
         dict set ::room [$net getName] [expr {max(2, int(0.2 * ([llength [$net getITerms]] - 1)))}]
     }
     return [dict get $::room [$net getName]]
 }
-proc nearest_leaf {where candidates} {
+proc leaf_box {net} {
+    if {![dict exists $::leaf_boxes [$net getName]]} {
+        set xs {}; set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [center [$iterm getInst]] x y
+            lappend xs $x; lappend ys $y
+        }
+        dict set ::leaf_boxes [$net getName] [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    return [dict get $::leaf_boxes [$net getName]]
+}
+set leaf_boxes {}
+proc nearest_leaf {where candidates {inside_box 0}} {
     set best {}
     set any {}
     dict for {leaf at} $candidates {
         set gap [distance $where $at]
         if {$any eq {} || $gap < [lindex $any 1]} { set any [list $leaf $gap] }
-        if {[leaf_room [[ord::get_db_block] findNet $leaf]] <= 0} continue
+        set net [[ord::get_db_block] findNet $leaf]
+        if {$inside_box} {
+            lassign [leaf_box $net] x1 y1 x2 y2
+            lassign $where x y
+            if {$x < $x1 - $::leaf_margin || $x > $x2 + $::leaf_margin || $y < $y1 - $::leaf_margin || $y > $y2 + $::leaf_margin} continue
+        }
+        if {[leaf_room $net] <= 0} continue
         if {$best eq {} || $gap < [lindex $best 1]} { set best [list $leaf $gap] }
     }
     if {$best eq {}} {
+        if {$inside_box} { return {} }
         incr ::crowded
         return [lindex $any 0]
     }
@@ -785,17 +817,105 @@ dict for {name group} $flop_group {
     }
 }
 set clock_pins {}
+set unplaced_clock {}
 foreach inst $new_flops {
     set name [$inst getName]
     set where [dict get $new_place $name]
-    foreach {pin candidates} [list CLK [dict get $leaves "[dict get $flop_key $name] [dict get $new_group $name]"] SE $enable_leaves] {
-        set leaf [nearest_leaf $where $candidates]
-        [$inst findITerm $pin] connect [$block findNet $leaf]
-        dict incr room $leaf -1
-        if {$pin eq "CLK"} { dict lappend clock_pins $leaf $name }
+    set leaf [nearest_leaf $where $enable_leaves]
+    [$inst findITerm SE] connect [$block findNet $leaf]
+    dict incr room $leaf -1
+    set key "[dict get $flop_key $name] [dict get $new_group $name]"
+    set leaf [nearest_leaf $where [dict get $leaves $key] 1]
+    if {$leaf eq {}} {
+        dict lappend unplaced_clock $key $inst
+        continue
+    }
+    [$inst findITerm CLK] connect [$block findNet $leaf]
+    dict incr room $leaf -1
+    dict lappend clock_pins $leaf $name
+}
+# A parent net takes at most two copies: in run 12 one BUFx8 took twelve, its slew reached 136 ps at SS and
+# the copies' flops came 30 ps after their neighbours, which broke the shift stagger limit (104.8 ps).
+# Copies placed within 10 um of the driver that they copy, instead of at the cluster's centre, left setup
+# at -65 ps after repair.
+set copies_per_parent 2
+set copies_on_parent {}
+set parents_full 0
+proc parent_net {driver} {
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return [[$iterm getNet] getName]
+        }
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [[$iterm getNet] getName] }
+    }
+    return {}
+}
+set leaf_copies {}
+dict for {key insts} $unplaced_clock {
+    set left $insts
+    while {[llength $left] > 0} {
+        lassign [dict get $new_place [[lindex $left 0] getName]] seed_x seed_y
+        set cluster {}
+        set rest {}
+        foreach inst $left {
+            lassign [dict get $new_place [$inst getName]] x y
+            if {[llength $cluster] < $cluster_size && abs($x - $seed_x) <= $cluster_span && abs($y - $seed_y) <= $cluster_span} {
+                lappend cluster $inst
+            } else {
+                lappend rest $inst
+            }
+        }
+        set left $rest
+        set sum_x 0; set sum_y 0
+        foreach inst $cluster {
+            lassign [dict get $new_place [$inst getName]] x y
+            set sum_x [expr {$sum_x + $x}]; set sum_y [expr {$sum_y + $y}]
+        }
+        set centre [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+        set by_distance {}
+        dict for {leaf at} [dict get $leaves $key] { lappend by_distance [list $leaf [distance $centre $at]] }
+        set original {}
+        foreach candidate [lsort -real -index 1 $by_distance] {
+            set driver [[output_iterm [$block findNet [lindex $candidate 0]]] getInst]
+            set parent_net [parent_net $driver]
+            if {![dict exists $copies_on_parent $parent_net] || [dict get $copies_on_parent $parent_net] < $copies_per_parent} {
+                set original $driver
+                dict incr copies_on_parent $parent_net
+                break
+            }
+        }
+        if {$original eq {}} {
+            set original [[output_iterm [$block findNet [lindex [lindex [lsort -real -index 1 $by_distance] 0] 0]]] getInst]
+            incr parents_full
+        }
+        set copy_name "eco2_clock_leaf_[llength $leaf_copies]"
+        set copy [odb::dbInst_create $block [$original getMaster] $copy_name]
+        foreach iterm [$original getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+        }
+        set net [odb::dbNet_create $block ${copy_name}_net]
+        $net setSigType CLOCK
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isOutputSignal]} { $iterm connect $net }
+        }
+        $copy setLocation {*}$centre
+        $copy setPlacementStatus PLACED
+        foreach inst $cluster {
+            [$inst findITerm CLK] connect $net
+            dict lappend clock_pins ${copy_name}_net [$inst getName]
+        }
+        lappend leaf_copies $copy_name
+        lappend new_cells $copy
     }
 }
-puts "eco2: [llength $new_flops] new flops on [dict size $clock_pins] clock leaves, $crowded pins on a leaf past its room"
+global_connect
+puts "eco2: [llength $new_flops] new flops on [dict size $clock_pins] clock leaves, [llength $leaf_copies] of them new copies\
+    of a nearby leaf's driver ($parents_full on a parent net that had two already); $crowded scan enable pins on a\
+    leaf past its room"
 
 # Stitch
 # Each chain of a group takes new flops until the group's chains differ by one flop at most. Each new
@@ -945,18 +1065,30 @@ proc repair_hold {} {
     }
     set_mode $::flow_mode
 }
-# Spreading moves cells that repair has sized and buffered, so repair runs again on the new places.
+# The scan enable is held by case analysis in every mode, so timing gives its nets no slew and repair
+# leaves them alone; sign-off's electrical check reads their slew all the same. The enable is freed while
+# repair buffers for slew and load. In run 12's first build, 62 scan enable pins of leaves that took new
+# flops past their room broke the slew limit at sign-off.
+proc repair_electrical {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
+# Spreading moves cells that repair has sized and buffered, so repair runs again on the new places, for
+# slew and load as well as setup: run 12's first build repaired setup alone there, and sign-off found 112
+# pins over the slew limit.
 proc repair_after_spread {} {
     if {[llength $::new_cells] <= $::spread_threshold} return
     estimate_parasitics -placement
     read_spef_except [changed_nets]
+    repair_electrical
     repair_setup
     legalise $::macro_keep_out
 }
 estimate_parasitics -placement
 read_spef_except [changed_nets]
 report_modes placed
-repair_design
+repair_electrical
 repair_setup
 # Repair adds buffers beside the pins that it buffers, the SRAMs' too, so the new and repaired cells are
 # spread once more, as before repair.
@@ -1054,6 +1186,28 @@ stop_on_congestion $congestion_report $route_mode
 estimate_parasitics -global_routing
 read_spef_except [changed_nets]
 report_modes global
+# Repair on the global routes
+# Each retry spreads and repairs on the placement's estimate, and the routes then cost setup: in run 12
+# a route that passed in its sixth try read -37 ps in capture. Setup is repaired once more on the global
+# routes where a mode misses, and the nets that this changes are routed again incrementally, with the
+# same stop on overflow.
+set global_misses 0
+foreach mode {capture func bist} {
+    if {[worst_of_mode $mode -max] < 0} { set global_misses 1 }
+}
+if {$global_misses} {
+    global_route -start_incremental
+    repair_setup
+    legalise $macro_keep_out
+    clear_route_markers
+    set global_repair_report $eco2_dir/11_eco2.global_repair.congestion.rpt
+    file delete $global_repair_report
+    global_route -end_incremental -congestion_report_file $global_repair_report
+    stop_on_congestion $global_repair_report global_repair
+    estimate_parasitics -global_routing
+    read_spef_except [changed_nets]
+    report_modes global_repaired
+}
 # Detailed routing starts only with setup nearly met on the global routes.
 write_db $eco2_dir/11_eco2_global.odb
 foreach mode {capture func} {
@@ -1075,7 +1229,8 @@ extract_wires routed
 report_modes routed
 save_stage 11_eco2_routed
 
-# Repair of the routed layout, only in the modes that miss
+# Repair of the routed layout: slew and load on the extracted wires, then setup and hold only in the modes
+# that miss. The scan enable nets that take new flops past a leaf's room are buffered here if needed.
 set repair_signatures {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} { dict set repair_signatures [$net getName] [net_signature $net] }
@@ -1089,6 +1244,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+repair_electrical
 repair_setup
 repair_hold
 legalise $macro_keep_out

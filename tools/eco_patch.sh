@@ -6,7 +6,9 @@
 set -eo pipefail
 release=$1 eco=$2 layout=$3 out=$4
 platform=/opt/orfs/flow/platforms/asap7
-rounds=${ECO_ROUNDS:-16}
+# The proof's witnesses vary from run to run, and so does the number of rounds: 9, 13 and 14 in earlier
+# builds with the same final patch, and more than 16 in a build of 2026-12-24.
+rounds=${ECO_ROUNDS:-40}
 
 libs=()
 for vt in RVT LVT; do

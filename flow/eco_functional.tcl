@@ -335,6 +335,23 @@ foreach net [$block getNets] {
 global_route -congestion_iterations 100 -congestion_report_file $eco_dir/11_eco.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_modes global
+# Repair on the global routes
+# The patch search can end on another equal patch from build to build, since the proof's witnesses vary.
+# A build of 2026-12-24 ended on 1,664 cells in place of 1,677 and read -33.9 ps in capture here, after
+# +13.4 ps on the placement. Where a mode misses setup on the global routes, it is repaired once more on
+# them and the nets that this changes are routed again incrementally.
+set global_misses 0
+foreach mode {capture func bist} {
+    if {[worst_of_mode $mode -max] < 0} { set global_misses 1 }
+}
+if {$global_misses} {
+    global_route -start_incremental
+    repair_setup
+    legalise
+    global_route -end_incremental -congestion_report_file $eco_dir/11_eco.global_repair.congestion.rpt
+    estimate_parasitics -global_routing
+    report_modes global_repaired
+}
 # Detailed routing starts only with setup nearly met on the global routes.
 foreach mode {capture func} {
     if {[worst_of_mode $mode -max] < -30} { error "eco: $mode misses setup by more than 30 ps at global route" }

@@ -309,7 +309,7 @@ eco-database: $(ECO_BUILD)/11_eco.odb $(ECO_BUILD)/scan_chains.txt
 
 # The stage starts its repair from release 1.1's sign-off parasitics. Where that run is missing, sign-off's
 # parasitics check alone writes them into its folder, which the whole run replaces later.
-$(ECO2_START_SPEF)/SS.spef $(ECO2_START_SPEF)/FF.spef &:
+$(ECO2_START_SPEF)/SS.spef $(ECO2_START_SPEF)/FF.spef &: $(POWER_LIB)/fakeram_256x128.lib
 	$(MAKE) eco-layout
 	$(SIGNOFF) run signoff/flc_eco.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(patsubst %/,%,$(dir $(ECO2_START_SPEF)))
 

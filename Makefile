@@ -28,8 +28,8 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make bench     testbench runs on the RTL"
 	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off and the own checks"
-	@echo "make views     hand-off views of release 1.1 (the signed-off ECO layout) in build/eco/views; make views-check reads them back"
-	@echo "make eco2-views  the same for release 1.2 in build/eco2/views, once its layout is built; make eco2-views-check"
+	@echo "make views     hand-off views of release 1.2 (the last layout) in build/eco2/views; make views-check reads them back"
+	@echo "make eco-views  the same for release 1.1 in build/eco/views; make eco-views-check"
 	@echo "make layout-views  the same for the layout of FLC_BUILD (release 1.0: build/flc/views)"
 	@echo "make eco-layout  release 1.1: the functional ECO of release 1.0 in build/eco"
 	@echo "make eco-signoff  its sign-off, own checks and views (after make signoff)"
@@ -200,12 +200,14 @@ eco-same-bucket: eco-layout $(POWER_LIB)/fakeram_256x128.lib
 	$(SIGNOFF) run signoff/flc_eco_same_bucket.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/flc-eco-same-bucket
 
 # Hand-off views of a layout in $(FLC_BUILD)/views, and their read-back against a sign-off run of the same layout.
-# make views and views-check serve release 1.1, the last signed-off layout, eco2-views and eco2-views-check
-# release 1.2, whose layout is not built yet, and layout-views the layout of FLC_BUILD.
-.PHONY: views views-check eco2-views eco2-views-check layout-views layout-views-check pin-order
-views: eco-layout
+# make views and views-check serve release 1.2, the last layout (run 12), eco-views and eco-views-check
+# release 1.1, and layout-views the layout of FLC_BUILD.
+.PHONY: views views-check eco-views eco-views-check eco2-views eco2-views-check layout-views layout-views-check pin-order
+views: eco2-views
+views-check: eco2-views-check
+eco-views: eco-layout
 	$(ECO_MAKE) layout-views
-views-check: eco-layout
+eco-views-check: eco-layout
 	$(ECO_MAKE) layout-views-check
 eco2-views: eco2-layout
 	$(ECO2_MAKE) layout-views

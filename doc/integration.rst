@@ -338,10 +338,13 @@ The drop maps of both workloads are in ``runs/`` (``ir_func_VDD.png``,
 Hand-off views
 --------------
 
-``make views`` builds every view of release 1.1 into ``build/eco/views``
-from the ECO's final layout, and ``make views-check`` reads each one back in
-a fresh session; ``make layout-views`` and ``layout-views-check`` do the same
-for release 1.0 in ``build/flc/views``. Both releases have the same ports,
+``make views`` builds every view of release 1.2 into ``build/eco2/views``
+from its ECO's final layout, and ``make views-check`` reads each one back in
+a fresh session; ``make eco-views`` and ``eco-views-check`` do the same for
+release 1.1 in ``build/eco/views``, and ``make layout-views`` and
+``layout-views-check`` for release 1.0 in ``build/flc/views``. In run 12 all
+21 read-back checks of release 1.2 passed, with each mode's SDC within 1.5 ps
+of sign-off. The releases have the same ports,
 pins, pin order, outline and bump pads, so the views differ in timing and
 in the cells inside. In run 09 all 21 read-back checks of release 1.1 passed,
 with each mode's SDC within 0.16 ps of sign-off. In run 08 every view of

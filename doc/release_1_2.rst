@@ -227,17 +227,20 @@ their rates with no extra storage. We leave that for a later release too.
 The bench prints the run-length figures and sign-off judges them as goals,
 so the runs of two and four miss at sign-off and are listed as open.
 
-The ECO as attempted
---------------------
+The ECO
+-------
 
 ``make eco2-layout`` resynthesizes the patched copy, finds and proves the
 patch against the netlist of release 1.1's layout, and runs
-``flow/eco2_functional.tcl`` on release 1.1's final database. The patch is
-far larger than the change: 14,438 cells for 3,773 changed inputs, because
-the intake's 983 queue registers follow the event queue's ready again and the
-beat selection and the send queue are new. The new flops are stitched into
-their groups' chains within 2%, but the global route overflows around the
-in-flight SRAMs, whose 512 read data pins now feed the descriptor as well as
-the notice walk (run 11). The stage stops there, as the issue asks, and
-release 1.2 has no layout yet.
-
+``flow/eco2_functional.tcl`` on release 1.1's final database, which it leaves
+as it is. The patch is far larger than the change: 14,642 cells for 3,773
+changed inputs in run 12, because the intake's 983 queue registers follow
+the event queue's ready again and the beat selection and the send queue are
+new. The new flops are stitched into their groups' chains within 2% and
+take their clock from an existing leaf within 3 um of its sinks, or from a
+copy of a nearby leaf's driver placed among them. The incremental route of
+the changed nets overflowed in run 12 (106 gcell edges), so the stage fell
+back to a full route of every signal net, which passed after the new cells
+were spread from the overflowed edges. Sign-off passes every check but the
+goals of runs of two and four (run 12, ``runs/12_release_1_2_layout.rst``),
+and the placed utilization rises to 57.6% inside the frozen outline.

@@ -117,7 +117,16 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - incremental route 4,790 edges, full route 3 to 7 edges
      -
      - 68,943 synthesized cells
+   * - 12 release 1.2 layout; all three layouts rebuilt on a new machine
+     - de4f6c9 (layout), from an empty build folder in the working copy
+     - sign-off: FAIL for flc-eco2 on goals only (28 passed, with --record); release 1.1 rebuilt: SIGNOFF PASS flc-eco (30 passed, --release)
+     - +22.4 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - incremental route 106 edges, stopped; full route 1, 1, 1, 0 edges in four tries
+     - 0
+     - 12,924 (cells), 50,167 die
 
 Records: ``01_first_synthesis.rst``, ``02_trial_placement.rst``, ``03_first_full_pass.rst``
-(runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08), ``09_release_1_1_eco.rst`` (run 09), ``10_make_signoff_fresh_clone.rst`` (run 10), ``11_release_1_2_rtl.rst`` (run 11). Pictures of run 08: ``layout.png``
-(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. Pictures of run 09: ``layout_1_1.png`` and ``routed_1_1.png``; of run 10: ``routing_use_1_1.png``; of run 11: ``eco2_incremental_route_congestion.png`` and ``eco2_full_route_congestion.png``. ``signoff.csv`` holds the figures of the last recorded sign-off of each configuration (flc from run 07, flc-eco from run 09).
+(runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08), ``09_release_1_1_eco.rst`` (run 09), ``10_make_signoff_fresh_clone.rst`` (run 10), ``11_release_1_2_rtl.rst`` (run 11), ``12_release_1_2_layout.rst`` (run 12). Pictures of run 08: ``layout.png``
+(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. Pictures of run 09: ``layout_1_1.png`` and ``routed_1_1.png``; of run 10: ``routing_use_1_1.png``; of run 11: ``eco2_incremental_route_congestion.png`` and ``eco2_full_route_congestion.png``; of run 12: ``layout_1_2.png``, ``routed_1_2.png``, ``routing_use_1_2.png`` and ``eco2_run12_incremental_route_congestion.png``. ``signoff.csv`` holds the figures of the last recorded sign-off of each configuration (flc from run 07, flc-eco from run 09 with its slack renewed in run 12, flc-eco2 from run 12).

@@ -82,8 +82,10 @@ checks and failed ``record`` on setup alone (+46.6 ps against the +19.4 ps
 recorded in run 09, outside 2% of the period); ``--record --only slack``
 renewed the three slack figures, and a second ``--release`` run gave
 ``SIGNOFF PASS flc-eco: 30 passed`` (excerpts in
-``runs/signoff/run12_flc_eco.txt``). Release 1.1's own checks, shift workload
-and views were not run again on the rebuilt layout.
+``runs/signoff/run12_flc_eco.txt``). Every own check passes on the rebuilt
+layout (release 1.1's ``own-checks`` with its build folder; utilization
+56.2%), and so do the shift workload's power and IR (``flc_eco_shift.toml``,
+``--only power,ir``: 11.6 mW); its views were not built again.
 
 .. list-table:: Release 1.2 ECO stage, final build (``build/eco2/11_eco2.*.log``)
    :header-rows: 1
@@ -273,7 +275,10 @@ What is open
   one signed off in runs 09 and 10.
 - ``make signoff`` from a fresh clone over the three releases was not run
   in this session (about four hours); the releases were built and signed off
-  one by one in the working copy, and release 1.0's rebuilt layout was not
-  signed off again.
+  one by one in the working copy. Release 1.0's rebuilt layout gave
+  ``SIGNOFF FAIL flc`` with ``--release``: 27 passed, ``record`` among them,
+  and ``drc`` and ``lvs`` could not run, since ``make eco2-layout`` does not
+  build release 1.0's GDS (``runs/signoff/run12_flc.txt``). After ``make handoff`` built the GDS, ``--only drc,lvs`` passed both; no whole
+  ``--release`` run followed.
 - The stage's own setup figure after routing (+3.7 ps) is thinner than
   sign-off's (+22.4 ps); they differ in extraction and in the SRAMs' views.

@@ -119,7 +119,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 68,943 synthesized cells
    * - 12 release 1.2 layout; all three layouts rebuilt on a new machine
      - de4f6c9 (layout), from an empty build folder in the working copy
-     - sign-off: FAIL for flc-eco2 on goals only (28 passed, with --record); release 1.1 rebuilt: SIGNOFF PASS flc-eco (30 passed, --release)
+     - sign-off: FAIL for flc-eco2 on goals only (28 passed, with --record); release 1.1 rebuilt: SIGNOFF PASS flc-eco (30 passed, --release); release 1.0 rebuilt: SIGNOFF FAIL flc, 27 passed, drc and lvs not run for want of its GDS
      - +22.4 (sign-off)
      - 0
      - +11.9 (sign-off)

@@ -50,10 +50,15 @@ resynthesized netlist as the proof requires (1,664 cells in round 29, against
 misses (commit 0c2bf79), so release 1.1 as built at the current commit is
 another layout than the one signed off at d0ade3e. Run 12 signed it off
 again: `SIGNOFF PASS flc-eco` (30 passed, with `--release`) after its slack
-figures were recorded again (+46.6 ps setup, +10.8 ps hold); its own checks,
-shift workload and views were not run again. Release
-1.0's layout, rebuilt in run 12 by the same flow, was not signed off again
-in this session.
+figures were recorded again (+46.6 ps setup, +10.8 ps hold), and every own
+check passes on it (utilization 56.2%), as do the shift workload's power
+and IR (11.6 mW); its views were not built again. Release
+1.0's layout, rebuilt in run 12 by the same flow, gave `SIGNOFF FAIL flc`
+with `--release`: 27 checks passed, `record` among them (its figures within
+2% of run 07's), and `drc` and `lvs` could not run, because `make
+eco2-layout` builds release 1.0 only to its final database and not its GDS
+(`runs/signoff/run12_flc.txt`). After `make handoff` built the GDS, `--only drc,lvs` passed both; no whole
+`--release` run followed.
 SRAM timing and power rest on typical-only or run-time views of the kit's
 SRAMs, so those figures are estimates.
 
@@ -160,8 +165,8 @@ RTL (run 11).
   that catch release 1.2's two new mutant survivors place only set 43 in
   stage 3 at the flush.
 - Not run in this session: `make signoff` from a fresh clone over all three
-  releases, and a second sign-off of release 1.0's rebuilt layout (see
-  below).
+  releases, and so its wall time; release 1.0's rebuilt layout is in section
+  Targets and results.
 
 ## Release 1.1
 

@@ -310,3 +310,77 @@ the RTL patch has; the plan now states them.
      - The plan and the specification state them. BIST runs only with no entry taken, so no read data flag is in use when it starts.
      - ``+test=bist``, ``+test=resets``
 
+
+Release 1.2: write-back without slots
+-------------------------------------
+
+The removal of the slots was reviewed by a reviewer who had no part in it and
+read only the specification, the interface and the plan. The reviewer also
+checked random sequences of runs against a small cycle model of the rule as
+the documents give it. Most findings were rules that the documents left
+unstated. The RTL already had them, and the documents now state them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - H1
+     - The plan said that the directory's chip enable is the OR of the read and the pending flag. Then a freeze with a write due (stage 5 waiting on an in-flight entry) would read the directory while an event waits in stage 2 on its read data, and that event would choose its way from another set's word.
+     - high
+     - A plan error. The chip enable is the OR of the read and the write, and the write is low in a frozen cycle, so nothing is read or written while the pipeline is frozen. The plan states this now.
+     - ``+test=cases`` (frozen pipeline with all 48 entries held, a run ending at each position)
+   * - H2
+     - If a superseded result could mark ``result_waited``, runs of two would take four cycles again.
+     - medium
+     - A newer result of the same bucket replaces the held one and clears the mark. The specification's example now says so.
+     - ``+test=workload`` (runs of 2 take 3.000 cycles a run)
+   * - H3
+     - ``keep_more`` and ``result_waited`` were not defined for frozen cycles. A kept event could leave stage 2 while the event ahead was still in stage 4.
+     - medium
+     - Both change only in cycles without a freeze. The plan states this.
+     - ``+test=cases`` (frozen pipeline, kept event with followers), ``make model``
+   * - H4
+     - An event of the same key after idle cycles, taken as a follower, would read nothing and lose a page.
+     - medium
+     - Only an event directly behind stage 2 of the same key (or the follower register) reads nothing, as the stage table says. Any other event is a read entry.
+     - ``+test=cases`` (X1 X2 Y X3 with 0 to 3 idle cycles)
+   * - H5
+     - The plan did not say that the bucket store decodes its shared write by way bit 1.
+     - medium
+     - The decode is unchanged from release 1.0. The plan states it.
+     - ``+test=cases`` (X and Y in both bucket store groups)
+   * - H6
+     - The write enable now follows the entry decision and the freeze in the same cycle, and drives nine macros' write enable and address. The plan's table of lengthened paths left it out.
+     - medium
+     - Listed in the plan. Its slack comes from the layout of run 13.
+     - sign-off slack of run 13
+   * - H7
+     - An ageing or flush operation might never enter while runs of two of its set stream.
+     - medium
+     - An operation request stops the event queue's head, so stages 3 and 4 empty and the operation enters. This is release 1.1's rule, unchanged.
+     - ``+test=cases`` (runs of two during ageing and flush)
+   * - H8
+     - A kept event's follower can cost a cycle when the run ahead ended a cycle before the kept event.
+     - low
+     - None. It arises only on an eviction beside a held way. The plan states it.
+     - ``+test=cases`` (kept event with followers, then another key)
+   * - H9
+     - The sources of the directory word after stage 2, the results of ageing, flush and eviction, and whether the ageing sweep reads count as reads were not restated.
+     - low
+     - Unchanged from release 1.1 and given in the specification's sections Stages and Count and validity. Operations enter stage 1 like new keys and their reads count.
+     - ``+test=cases`` (X1 X2 Y X3 with both keys in one set)
+   * - H10
+     - A pending write-back across the start of BIST.
+     - low
+     - The interface lets ``mbist_en`` rise only with the streams stopped, a flush ended and no entry taken, but an ageing operation may still be in the pipeline. The end of BIST clears the pending result and ``result_waited`` with the set flags, so its write-back never brings a set back.
+     - ``+test=bist``, ``+test=resets``
+   * - H11
+     - Text errors: the example said two cycles sooner (one is right) and named the insert stage where the pending register forwards; the rates of release 1.2 were given before a run had measured them; slots were still named.
+     - low
+     - Corrected. The rates name run 13.
+     - Not a test.

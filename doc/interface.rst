@@ -379,7 +379,7 @@ while a key of its set is in the pipeline in every release.
      - 3
      - 6, 4
      - 4, 4
-     - 4, 4
+     - 3, 3
    * - runs of 3
      - 4
      - 6, 4
@@ -389,14 +389,15 @@ while a key of its set is in the pipeline in every release.
      - 5
      - 8, 6
      - 6, 6
-     - 6, 6
+     - 5, 5
 
 The higher figures of releases 1.0 and 1.1 across buckets come from buckets
 that fill in consecutive slots, which wait for the descriptor ahead of them.
 In release 1.2 an event across buckets waits only while every in-flight entry
 is taken, by stripes whose descriptors wait on ``desc_ready`` or whose
-completions have not come. Runs of an even length miss their rate in every
-release.
+completions have not come. Runs of an even length miss their rate in releases
+1.0 and 1.1. Release 1.2 takes r + 1 cycles for a run of r events, as the
+rates give.
 
 Requests that meet
 ------------------

@@ -3,7 +3,8 @@ Release 1.2: send queue and follower register
 
 Release 1.1 keeps one event per two cycles across buckets only while the
 buckets that fill lie far apart in time, and loses a cycle in runs of one key
-in turn with another key of its set. Release 1.2 removes both causes. It is a
+in turn with another key of its set and in every run of an even length.
+Release 1.2 removes all three causes. It is a
 functional ECO of release 1.1's routed database, with its RTL and bench changes
 as patches in ``eco/`` applied after release 1.1's.
 
@@ -42,8 +43,7 @@ against three and five by the requirement's rates (one change of bucket, then
 one cycle for each event that stays in the open bucket). The rule comes from
 the write-back: the last event of an even run reaches stage 6 in an odd cycle
 and waits in the pending result for the next even one, and the next bucket's
-first result would overwrite it there. Release 1.2 does not change this (see
-below).
+first result would overwrite it there.
 
 The change
 ----------
@@ -147,7 +147,10 @@ that of the kept event) and enters stage 2 when the kept event leaves, ahead
 of anything in the event queue. The register loads only when it is empty and
 only in a cycle without a freeze, and core reset clears it. While it is full,
 the event queue's head waits and no ageing or flush operation enters. A kept
-event costs its own slot as before, and its follower no more. The kept event's
+event costs its own two cycles as before, and its follower usually no more.
+Where the event ahead of the kept one ended its run a cycle before it, the
+follower's result comes while that run's write-back is held and the next read
+entry waits one cycle. The kept event's
 own eviction is not an operation and goes ahead as in release 1.1.
 
 .. list-table:: Flops added
@@ -206,26 +209,72 @@ Paths that the change lengthens
      - +86.3 ps
      - one AND-OR of three beat registers instead of a 2:1 multiplexer
 
+Write-back without slots. The first layout of release 1.2 (run 12) kept the
+slots, and its runs of two and four missed their goals at sign-off. A second
+pending write would have cost a 512-bit row register next to the insert
+network. We removed the slots instead: two control flops take the place of
+the slot flop, and no storage is added.
+
+A read entry (an event of a new key, or an ageing or flush operation) now
+enters stage 1 in any cycle in which stage 2 is empty. Reads go first: the
+pending result is written to the directory and the bucket store in the first
+cycle in which neither is read. A result that a read holds in its first cycle
+must be written in the next, so a flop (``result_waited``) marks it, and a
+read entry waits in that cycle (``write_due``). The next cycle is always free
+of other reads. The entry that read the directory in the first cycle left
+stage 2 occupied, so nothing reads the directory behind it and stage 3 holds
+no reading event a cycle later. A row read in the first cycle belongs to an
+event whose stage 2 cycle kept every read entry out, so the cycle after it
+has no row read either. A result therefore waits at most one cycle, and
+because read entries are at least two cycles apart, the next result of another
+bucket cannot overwrite it. The same argument keeps every forwarding rule of
+release 1.1. An event of a new key is at least two cycles behind any other
+bucket's event, so stage 2 finds the events ahead at stages 4 and 5 or their
+result in the pending register, as before.
+
+Stage 2's keep lasted one slot, with its second cycle given by the slot
+parity. A flop (``keep_more``) now gives the second cycle, so a kept event
+still stays two cycles and the events ahead have left stage 5 when it goes on.
+
+.. list-table:: Runs of r events of one key, then another key, cycles a run
+   :header-rows: 1
+
+   * - r
+     - with slots
+     - without slots
+     - requirement
+   * - 1
+     - 2
+     - 2
+     - 2
+   * - 2
+     - 4
+     - 3
+     - 3
+   * - 3
+     - 4
+     - 4
+     - 4
+   * - 4
+     - 6
+     - 5
+     - 5
+
+The write enable now follows the entry decision in the same cycle
+(``dir_write = result_pending & ~dir_read & ~row_read & ~freeze``), where it
+came from flops before. It drives the directory's write enable and address
+select and, as ``row_write``, the bucket store, whose two groups decode it by
+way bit 1 as before. The directory's chip enable is the OR of the read and the
+write, so it is low in a frozen cycle, and stage 2 keeps the read data of its
+event while the pipeline is frozen. The flops ``keep_more`` and
+``result_waited`` change only in cycles without a freeze, and core reset
+clears them. ``result_waited`` is also cleared at the end of BIST, with the
+pending result.
+
 What stays open
 ---------------
 
-Runs of even length keep their release 1.1 cost. Ending it needs a second
-pending write: the last row of an even run (512 bits in the insert network)
-must wait a cycle while the next bucket's first result takes the row
-register, and every row read would compare against both. That is a change to
-the insertion loop's neighbourhood and to the directory's forwarding, which
-we leave out of this ECO.
-
-A cheaper way exists but changes the slot rule itself. If a new key could
-enter in either cycle, and stage 1 kept a short table of the cycles in which
-the two SRAMs are already taken, a run of r events followed by the next
-bucket r+1 cycles later never puts a read and a write of one SRAM in the same
-cycle for r = 3 and 4, and for r = 2 only the directory write would slip one
-cycle, while its word still sits in the pending result. Runs would then keep
-their rates with no extra storage. We leave that for a later release too.
-
-The bench prints the run-length figures and sign-off judges them as goals,
-so the runs of two and four miss at sign-off and are listed as open.
+Nothing in the rates. The run-length figures are judged as goals at sign-off.
 
 The ECO
 -------

@@ -115,7 +115,7 @@ An event moves through the bucket pipeline one stage per cycle.
    :header-rows: 1
 
    * - Stage
-     - Cycle
+     - Slot in releases 1.0 and 1.1
      - Bucket pipeline
    * - 0
      -
@@ -139,11 +139,26 @@ An event moves through the bucket pipeline one stage per cycle.
      - even
      - row and directory write-back by the last event of a run
 
-Every memory here is single-port, so we split time into slots of two cycles,
-an odd cycle that may read and an even cycle that may write. An event of a new
-bucket enters stage 1 in an odd cycle, so both of its reads land in odd cycles
-and its write-back in an even one. Across buckets the block therefore takes one
-event per slot, which is the stated rate of one event per two cycles.
+Every memory here is single-port. An event of a new bucket reads the
+directory in stage 1 and its row in stage 3, and the last event of a run writes
+both back after stage 5. Releases 1.0 and 1.1 split time into slots of two
+cycles, an odd cycle that may read and an even cycle that may write, and an
+event of a new bucket enters stage 1 only in an odd cycle.
+
+Release 1.2 has no slots. An event of a new bucket, or an ageing or flush
+operation, enters stage 1 in any cycle in which stage 2 is empty. Reads go
+first, and the pending write-back goes to the directory and the bucket store
+in the first cycle in which neither is read. A write-back that a read holds in
+its first cycle is written in the next one, and an event of a new bucket or an
+operation waits in that cycle. A newer result of the same bucket replaces a
+held one and starts afresh. While the pipeline is frozen (stage 5 waiting on
+the snapshot register or an in-flight entry), nothing is read or written and
+none of these marks changes. A write-back never waits longer: because stage 2
+was empty when the read entry came in, the cycle after its directory read or
+its row read holds no row read, and the waiting cycle holds no directory read.
+Results of two buckets therefore come at least two cycles apart, and a pending
+write-back is never overwritten by another bucket's result. Across buckets the
+block takes one event per two cycles, which is the stated rate.
 
 .. list-table:: Rates by release at steady state in the workload run, cycles per event across buckets and cycles per run for runs of one key (release 1.2 bench on each release's RTL)
    :header-rows: 1
@@ -177,7 +192,7 @@ event per slot, which is the stated rate of one event per two cycles.
      - 3
      - 6, 4
      - 4, 4
-     - 4, 4
+     - 3, 3
    * - runs of 3, same set or another set
      - 4
      - 6, 4
@@ -187,7 +202,7 @@ event per slot, which is the stated rate of one event per two cycles.
      - 5
      - 8, 6
      - 6, 6
-     - 6, 6
+     - 5, 5
 
 Release 1.0 holds a new key's event at stage 1 while another key of its set is
 at stages 3 and 4, so keys of one set sent in turn take two slots an event.
@@ -208,9 +223,10 @@ one stripe per 16 insertions, the first happens only in a burst of more than
 48 stripes or while ``desc_ready`` is held low. An ageing or flush operation
 still waits while a key of its set is at stages 3 and 4, as in release 1.1.
 
-Runs of an even number of events keep the extra slot described below in every
-release: a run of two takes four cycles and a run of four six, where the
-requirement's rates give three and five. This is an open miss.
+In releases 1.0 and 1.1, runs of an even number of events take the extra
+slot described below: a run of two takes four cycles and a run of four six,
+where the requirement's rates give three and five. In release 1.2 a run of r
+events followed by another bucket takes r + 1 cycles, whatever its length.
 
 Consecutive events of one bucket form a run. Only the first event of a run
 reads the directory and the row. The others take the directory word from the
@@ -218,8 +234,9 @@ event ahead and the row from the insert stage's own result (row forwarding),
 so a run moves at one event per cycle and needs no particular cycle. Only the
 last event of a run writes back, because every earlier result is superseded.
 
-A last write whose stage 6 falls in an odd cycle waits one cycle in a pending
-write register. Every read is compared against every write that has not yet
+The last result of a run waits in a pending write register until it is
+written (in releases 1.0 and 1.1, one cycle when its stage 6 falls in an odd
+cycle). Every read is compared against every write that has not yet
 reached its SRAM, and the newest matching one is forwarded. A lookup in stage 2
 takes each way of its set from the newest of the directory read, the events in
 stages 3 to 6 and the pending register, so it sees an allocation made one slot
@@ -231,11 +248,11 @@ The directory SRAM has no write mask, so a write-back writes all four ways of
 the set. Stage 6 assembles that word from the newest state of each way, so
 that one event's write never undoes a newer change to another way of its set.
 
-When the pending write of one bucket and the write-back of the next bucket's
-event would need the same even cycle, the next bucket's event is held for one
-slot. A run of an even
-number of events followed by another bucket therefore costs one extra slot,
-so runs of two and four miss the requirement's rates (see the table above).
+In releases 1.0 and 1.1, when the pending write of one bucket and the
+write-back of the next bucket's event would need the same even cycle, the next
+bucket's event is held for one slot. A run of an even number of events
+followed by another bucket therefore costs one extra slot, so runs of two and
+four miss the requirement's rates (see the table above).
 
 The case below lost a page before the forwarding from the pending register and
 the hold. Events X1 and X2 go to bucket X, Y to bucket Y and X3 to X again.
@@ -278,6 +295,49 @@ Y is held, and X3 reads a row that already holds X2.
      - 11
      - 12
 
+Release 1.2 runs the same events a cycle sooner. Y enters in cycle 4, once X2
+has left stage 2, and X3 in cycle 6. X1's result reaches the pending register
+in cycle 6 and is not written there, because both memories are read in that
+cycle. X2's result replaces it in cycle 7, which clears the mark of a held
+result, and is written in that cycle, which has no read. X3 reads the
+directory in cycle 6, a cycle before X2's write, and takes X2's word from the
+pending register in its stage 2. Its row read in cycle 8 comes after the
+write.
+
+.. list-table:: Bucket X and Y in release 1.2
+   :header-rows: 1
+
+   * - Event
+     - Stage 1
+     - Directory read
+     - Row read
+     - Insert
+     - Write-back
+   * - X1
+     - 1
+     - 1
+     - 3
+     - 5
+     - none, X2 follows
+   * - X2
+     - 2
+     - forwarded from X1
+     - forwarded from X1
+     - 6
+     - 7
+   * - Y
+     - 4
+     - 4
+     - 6
+     - 8
+     - 9
+   * - X3
+     - 6
+     - 6, X2's word forwarded from the pending register
+     - 8
+     - 10
+     - 11
+
 Count and validity
 ~~~~~~~~~~~~~~~~~~
 
@@ -301,7 +361,8 @@ inserts into an empty row without a read. A stream of distinct pages to one
 key thus gives one stripe per 16 insertions at one event per cycle.
 
 An aged, evicted or flushed bucket is not in the pipeline. The directory
-inserts an issue step that reads the row in an odd cycle, which costs one slot.
+inserts an issue step that reads the row like an event of a new bucket (in an
+odd cycle in releases 1.0 and 1.1), which costs two cycles.
 Ageing reads only sets that may hold a due bucket, which the directory marks in
 a per-set summary in flops.
 
@@ -906,12 +967,16 @@ taken), order and deadlock, at the smallest size at which requests collide.
 ``make model`` runs them outside CI.
 
 The message model has one key with two pages in two frames, two in-flight
-entries and buckets of two records. The pipeline model has one key, two pages,
-two entries, buckets of two records and at most three events between
-acceptance and insertion, where the block allows 16. With one key it leaves
-out the directory, the odd and even slots, the hold of the next bucket and the
-forwarding between buckets, so those are checked only by the bench. What the
-models find is recorded here once they have run.
+entries and buckets of two records. The pipeline model has up to three keys in
+one or two directory sets of one or two ways, two pages, two or three
+entries, buckets of one or two records and at most three or four events
+between acceptance and insertion, where the block allows 16. It has the
+directory, the forwarding between buckets and the write-back of every
+release: the slots of releases 1.0 and 1.1 and release 1.2's write in the
+first cycle without a read, with an assertion that no pending result is
+overwritten by another bucket's result. ``make model`` runs the message model, ten sizes for
+releases 1.0 and 1.1 and eight for release 1.2, each under five minutes, and
+no run has found a counterexample (run 13).
 
 The project's own scripts cover what sign-off does not measure: a scan shift
 simulation through every chain, a short four-state simulation in which no

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/flc.sv b/rtl/flc.sv
---- a/rtl/flc.sv	2026-12-24 06:18:39.961181667 +0000
-+++ b/rtl/flc.sv	2026-12-24 06:18:39.966347476 +0000
+--- a/rtl/flc.sv	2026-12-24 09:28:46.846221763 +0000
++++ b/rtl/flc.sv	2026-12-24 16:14:47.994765130 +0000
 @@ -287,8 +287,21 @@
    logic [ROW_W-1:0]        snap_records;
    logic [SEQ_W-1:0]        snap_seq;
@@ -61,27 +61,79 @@ diff -ruN a/rtl/flc.sv b/rtl/flc.sv
      .cpl_ready      (cpl_ready),
      .cpl_data       (cpl_data),
 diff -ruN a/rtl/flc_directory.sv b/rtl/flc_directory.sv
---- a/rtl/flc_directory.sv	2026-12-24 06:18:39.963051657 +0000
-+++ b/rtl/flc_directory.sv	2026-12-24 06:18:39.966412428 +0000
-@@ -9,6 +9,9 @@
+--- a/rtl/flc_directory.sv	2026-12-24 16:14:47.799318942 +0000
++++ b/rtl/flc_directory.sv	2026-12-24 16:14:56.354046696 +0000
+@@ -1,14 +1,21 @@
+ // Bucket directory and the control of the bucket pipeline. An event or an ageing
+-// or flush operation reads its set in an odd slot (stage 1), chooses its way in
+-// stage 2 from the read data with forwarding from the pending result and from
+-// the events ahead of it, and carries that choice down to the insert stage,
+-// whose result is written back to the directory and the bucket store in the
+-// next even slot. An event of the same key as the event directly ahead enters
+-// in any slot and reads nothing, because its row and count are forwarded.
++// or flush operation reads its set (stage 1), chooses its way in stage 2 from
++// the read data with forwarding from the pending result and from the events
++// ahead of it, and carries that choice down to the insert stage, whose result
++// is written back to the directory and the bucket store in a cycle in which
++// neither memory is read. An event of the same key as the event directly ahead
++// enters in any cycle and reads nothing, because its row and count are
++// forwarded.
+ // Release 1.1: an event may enter behind another key of its set. Stage 2 then
  // takes the ways that the events ahead hold from stages 4 and 5 (the way
  // bypass), and an event that would evict while such a way is held waits in
  // stage 2 for one slot.
 +// Release 1.2: an event of the same key may enter behind an event that stage 2
 +// may keep. If stage 2 keeps it, the follower waits in the follower register
-+// and enters stage 2 when the kept event leaves.
++// and enters stage 2 when the kept event leaves. A read entry no longer waits
++// for an odd cycle: the pending result is written in the first cycle without a
++// read, and a read entry waits only in the cycle in which the pending result
++// has to be written.
  module flc_directory
    import flc_pkg::*;
  (
-@@ -137,7 +140,6 @@
+@@ -135,9 +142,8 @@
+   endfunction
+ 
    logic    freeze;
-   logic    slot_odd;
+-  logic    slot_odd;
++  logic    keep_more;
    logic    hold2;
 -  logic    hold2_early;
    logic    produce5;
    lookup_t s2;
    work_t   s3;
-@@ -195,9 +197,10 @@
+@@ -147,6 +153,8 @@
+   // Pending result, the newest copy of its set and of its bucket row
+   logic                 result_valid;
+   logic                 result_pending;
++  logic                 result_waited;
++  logic                 write_due;
+   logic                 result_fresh;
+   logic [SET_W-1:0]     result_set;
+   logic [WAY_W-1:0]     result_way;
+@@ -160,12 +168,12 @@
+   logic [SETS-1:0]      set_current;
+   logic [STAMP_W-1:0]   epoch;
+ 
+-  // Slot parity
++  // Second cycle of a kept event in stage 2
+   always_ff @(posedge clk) begin
+     if (rst) begin
+-      slot_odd <= 1'b1;
++      keep_more <= 1'b0;
+     end else if (!freeze) begin
+-      slot_odd <= ~slot_odd;
++      keep_more <= hold2 & ~keep_more;
+     end
+   end
+ 
+@@ -191,13 +199,15 @@
+   assign op_set = flush_request ? flush_pick_set : age_pick_set;
+ 
+   // Stage 1: admission
+-  // A read entry needs an odd slot and an empty stage 2. Another key of its
++  // A read entry needs an empty stage 2, and waits in the one cycle in which
++  // the pending result must be written (write_due). Another key of its
    // set may be at stages 3 and 4: when the entry reaches stage 2 they are at
    // stages 4 and 5, and the way bypass takes the ways that they hold. Results
    // from stage 5 reach it through the pending result. An ageing or flush
@@ -94,22 +146,23 @@ diff -ruN a/rtl/flc_directory.sv b/rtl/flc_directory.sv
    logic       forward_ok;
    logic       read_ok;
    logic       op_ok;
-@@ -216,11 +219,10 @@
+@@ -216,11 +226,10 @@
      end
    end
  
 -  assign forward_ok = s2.valid & (s2.key == ev_key) & ((s2.op == OP_DIRTY) | ((s2.op == OP_INVAL) & ev_inval))
 -                    & ~hold2_early;
-+  assign forward_ok = s2.valid & (s2.key == ev_key) & ((s2.op == OP_DIRTY) | ((s2.op == OP_INVAL) & ev_inval));
-   assign read_ok = slot_odd & ~s2.valid;
+-  assign read_ok = slot_odd & ~s2.valid;
 -  assign op_ok = slot_odd & ~s2.valid & ~set_conflict;
 -  assign event_enter = ev_valid & ~freeze & ~op_request & ~mbist_active & (forward_ok | read_ok);
-+  assign op_ok = slot_odd & ~s2.valid & ~follower_valid & ~set_conflict;
++  assign forward_ok = s2.valid & (s2.key == ev_key) & ((s2.op == OP_DIRTY) | ((s2.op == OP_INVAL) & ev_inval));
++  assign read_ok = ~s2.valid & ~write_due;
++  assign op_ok = ~s2.valid & ~write_due & ~follower_valid & ~set_conflict;
 +  assign event_enter = ev_valid & ~freeze & ~op_request & ~mbist_active & ~follower_valid & (forward_ok | read_ok);
    assign op_enter = op_request & ~freeze & op_ok;
    assign ev_ready = event_enter;
  
-@@ -232,29 +234,62 @@
+@@ -232,42 +241,82 @@
    assign enter_set = op_enter ? op_set : set_of(ev_key);
    assign enter_absorb = produce5 ? (set_of(s5.key) == enter_set) : (result_valid & (result_set == enter_set));
  
@@ -186,21 +239,85 @@ diff -ruN a/rtl/flc_directory.sv b/rtl/flc_directory.sv
        end
      end
    end
-@@ -471,9 +506,8 @@
+ 
+   // Directory SRAM
+-  // Reads come from stage 1 in odd slots and the pending result is written in
+-  // even slots, so the two never meet.
++  // Reads go first. The pending result is written in the first cycle in which
++  // neither the directory nor the bucket store is read; it is the same write
++  // for both. A new-key entry needs an empty stage 2, and a row read comes two
++  // cycles after its entry, so a result that was held by a read in its first
++  // cycle finds no row read in its second, and the entry that could read the
++  // directory then waits (write_due). A result therefore never waits longer
++  // than one cycle, and the next result of another bucket comes two cycles
++  // after it at the earliest.
+   logic                 dir_read;
+   logic                 dir_write;
+   logic [DIR_ROW_W-1:0] dir_rdata;
+ 
+   assign dir_read = (event_enter & ~forward_ok) | op_enter;
+-  assign dir_write = result_pending & ~slot_odd & ~freeze;
++  assign dir_write = result_pending & ~dir_read & ~row_read & ~freeze;
++  assign write_due = result_pending & result_waited;
+ 
+   flc_sram_128x64 u_sram (
+     .clk        (clk),
+@@ -469,13 +518,11 @@
+ 
+   // Stage 2 keeps an event that would evict while the bypass holds a way of
    // its set, since that way may be freed by the event that holds it. It keeps
-   // it for one slot, so the event leaves stage 2 in an even cycle as always;
-   // an event of a new key is in stage 2 in an odd cycle only while kept. By
+-  // it for one slot, so the event leaves stage 2 in an even cycle as always;
+-  // an event of a new key is in stage 2 in an odd cycle only while kept. By
 -  // then the events ahead have left stage 5 and their result is absorbed. No
 -  // event enters behind a kept event.
 -  assign hold2_early = s2.valid & is_event(s2.op) & ~s2.forward & (slot_odd | bypass4 | bypass5);
-+  // then the events ahead have left stage 5 and their result is absorbed. An
-+  // event of its key that entered behind it waits in the follower register.
++  // it for two cycles (keep_more marks the second). By then the events ahead
++  // have left stage 5 and their result is absorbed. An event of its key that
++  // entered behind it waits in the follower register.
    assign hold2 = s2.valid & is_event(s2.op) & ~s2.forward
-                & (slot_odd | (~(join3 | join4 | join5) & (s2.op == OP_DIRTY) & ~|way_hit & ~|way_free
+-               & (slot_odd | (~(join3 | join4 | join5) & (s2.op == OP_DIRTY) & ~|way_hit & ~|way_free
++               & (keep_more | (~(join3 | join4 | join5) & (s2.op == OP_DIRTY) & ~|way_hit & ~|way_free
                                & (bypass4 | bypass5)));
+ 
+   always_ff @(posedge clk) begin
+@@ -489,7 +536,7 @@
+     end
+   end
+ 
+-  // Stage 3: row read in an odd slot
++  // Stage 3: row read
+   assign row_read = s3.valid & s3.read & ~freeze;
+   assign row_read_id = {s3.way, set_of(s3.key)};
+ 
+@@ -605,11 +652,14 @@
+     end
+   end
+ 
+-  // Stage 6: write-back in the next even slot
++  // Stage 6: write-back in the first cycle without a read
++  // result_waited marks a pending result that was held by a read in a cycle
++  // without a freeze; it must be written in its next such cycle.
+   always_ff @(posedge clk) begin
+     if (rst | mbist_clear) begin
+       result_valid <= 1'b0;
+       result_pending <= 1'b0;
++      result_waited <= 1'b0;
+       result_fresh <= 1'b0;
+       result_set <= '0;
+       result_way <= '0;
+@@ -617,6 +667,9 @@
+       result_count <= '0;
+     end else begin
+       result_fresh <= stage_valid;
++      if (!freeze) begin
++        result_waited <= result_pending & ~dir_write & ~stage_valid;
++      end
+       if (stage_valid) begin
+         result_valid <= 1'b1;
+         result_pending <= 1'b1;
 diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
---- a/rtl/flc_inflight.sv	2026-12-24 06:18:39.961361724 +0000
-+++ b/rtl/flc_inflight.sv	2026-12-24 06:18:39.967073535 +0000
+--- a/rtl/flc_inflight.sv	2026-12-24 09:28:46.846424663 +0000
++++ b/rtl/flc_inflight.sv	2026-12-24 16:14:47.995941512 +0000
 @@ -3,7 +3,9 @@
  // two 64x256 SRAMs. A new entry also takes the younger events of its key that passed before it began to
  // match, from a shadow of recent broadcasts that the applied sequence numbers retire. A completion
@@ -402,8 +519,8 @@ diff -ruN a/rtl/flc_inflight.sv b/rtl/flc_inflight.sv
          walk_select[e] <= check_entry == ENTRY_W'(e);
        end
 diff -ruN a/rtl/flc_stripe_issue.sv b/rtl/flc_stripe_issue.sv
---- a/rtl/flc_stripe_issue.sv	2026-12-24 06:18:39.962380260 +0000
-+++ b/rtl/flc_stripe_issue.sv	2026-12-24 06:18:39.966482559 +0000
+--- a/rtl/flc_stripe_issue.sv	2026-12-24 09:28:46.846424663 +0000
++++ b/rtl/flc_stripe_issue.sv	2026-12-24 16:14:47.996524053 +0000
 @@ -1,12 +1,16 @@
 -// Stripe issue: holds one snapshot, hands it to the in-flight store, which
 -// names its stripe tag, and sends it as a descriptor of a header and four

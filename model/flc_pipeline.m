@@ -28,9 +28,16 @@
 -- matches a reused entry of the same generation could find a descriptor still unread. No run reaches
 -- that, and the dropping of such a completion is not exercised.
 --
--- FOLLOWER adds the follower register of release 1.2. Its two larger runs, with four events or with an
--- ageing operation, leave the send queue off: with it, the first runs past five minutes and the second
--- takes four.
+-- FOLLOWER adds the follower register of release 1.2. Its two larger runs, with four events outstanding
+-- or with an ageing operation, leave the send queue off. With it, the ageing run takes three and a half
+-- minutes, and four events of two keys take nearly four even with three outstanding.
+--
+-- Releases 1.0 and 1.1 split time into slots of two cycles. A read entry waits for an odd cycle, and the
+-- pending result is written in an even one. Release 1.2 (ANY_CYCLE) drops the slots. The pending result
+-- is written in the first cycle in which neither the directory nor the bucket store is read. Once a read
+-- has held it, it is due (write_due) in the next cycle that moves, and a read entry or an operation waits
+-- in that cycle. keep_more marks the second cycle of a kept event in stage 2. One release 1.2 run gives
+-- each key a single page, so that four events of two keys fit in five minutes with the send queue.
 
 const
   KEYS: 1;
@@ -39,6 +46,7 @@ const
   WAY_BYPASS: true;       -- release 1.1, false for release 1.0
   SEND_QUEUE: false;      -- release 1.2
   FOLLOWER: false;        -- release 1.2, needs WAY_BYPASS
+  ANY_CYCLE: false;       -- release 1.2, write-back in any cycle without a read, needs FOLLOWER
   PAGES: 2;
   ENTRIES: 2;
   BUCKET_SIZE: 2;
@@ -244,7 +252,9 @@ var
   outstanding: 0..OUTSTANDING_LIMIT;
 
   -- bucket pipeline: stage 1 is the event queue's head, stage 5 inserts
-  slot_odd: boolean;
+  slot_odd: boolean;          -- releases 1.0 and 1.1
+  keep_more: boolean;         -- ANY_CYCLE
+  result_waited: boolean;     -- ANY_CYCLE
   head: SeqReg;
   s2: Lookup;
   work: array [WorkStage] of Work;
@@ -599,6 +609,8 @@ begin
 
   -- The directory SRAM keeps its contents, which the cleared valid flags hide.
   slot_odd := true;
+  keep_more := false;
+  result_waited := false;
   clear_seqreg(head);
   clear_lookup(s2);
   for i: WorkStage do
@@ -672,6 +684,7 @@ end;
 startstate
 begin
   assert !FOLLOWER | WAY_BYPASS "the follower register needs the way bypass";
+  assert !ANY_CYCLE | FOLLOWER "the write-back in any cycle needs the follower register";
   assert RECORD_BEATS >= BUCKET_SIZE "a record without a beat";
   for s: SetIndex do
     undefine dir[s];
@@ -732,6 +745,8 @@ rule "cycle"
   var n_match_reg: SeqReg;
   var n_outstanding: 0..OUTSTANDING_LIMIT;
   var n_slot_odd: boolean;
+  var n_keep_more: boolean;
+  var n_result_waited: boolean;
   var n_head: SeqReg;
   var n_s2: Lookup;
   var n_work: array [WorkStage] of Work;
@@ -798,6 +813,9 @@ rule "cycle"
   -- directory
   var dir_write: boolean;
   var dir_read: boolean;
+  var row_read: boolean;
+  var write_due: boolean;
+  var second: boolean;
   var base2: DirRow;
   var base5: DirRow;
   var source: Row;
@@ -832,6 +850,8 @@ begin
   n_match_reg := match_reg;
   n_outstanding := outstanding;
   n_slot_odd := slot_odd;
+  n_keep_more := keep_more;
+  n_result_waited := result_waited;
   n_head := head;
   n_s2 := s2;
   n_work := work;
@@ -891,18 +911,19 @@ begin
     end;
   end;
 
-  -- write-back of the last result in an even cycle
-  dir_write := result.pending & !slot_odd & pipe_moves;
-  if dir_write then
-    n_dir[result.set] := result.dir;
-    n_rows[result.set][result.way] := result.row;
-    n_set_valid[result.set] := true;
-    n_result.pending := false;
-  end;
-
   produce5 := work[5].valid & !work[5].noop;
+  row_read := pipe_moves & work[3].valid & work[3].read;
+  write_due := ANY_CYCLE & result.pending & result_waited;
   event_enter := false;
   op_enter := false;
+  dir_read := false;
+
+  -- second cycle of a kept event
+  if ANY_CYCLE then
+    second := keep_more;
+  else
+    second := slot_odd;
+  end;
 
   if pipe_moves then
     -- stage 5: insert or delete, and the snapshot of a full, evicted or aged bucket
@@ -1061,8 +1082,7 @@ begin
 
     -- stage 3: row read
     n_work[4] := work[3];
-    if work[3].valid & work[3].read then
-      assert !dir_write "bucket store read and write in one cycle";
+    if row_read then
       n_work[4].row := rows[work[3].set][work[3].way];
     end;
 
@@ -1109,7 +1129,7 @@ begin
       -- The flags are of no use in the second cycle of a kept event.
       hit_found := false;
       free_found := false;
-      if s2.op != AGE & !joined & !s2.forward & !(WAY_BYPASS & slot_odd) then
+      if s2.op != AGE & !joined & !s2.forward & !(WAY_BYPASS & second) then
         for w: Way do
           if !held[w] then
             if !base2[w].valid then
@@ -1125,12 +1145,12 @@ begin
         end;
       end;
 
-      -- Stage 2 keeps an event that would evict beside a held way for one slot.
+      -- Stage 2 keeps an event that would evict beside a held way for two cycles.
       if WAY_BYPASS & s2.op != AGE & !s2.forward then
-        hold2_early := slot_odd | bypass4 | bypass5;
-        hold2 := slot_odd |
+        hold2_early := second | bypass4 | bypass5;
+        hold2 := second |
                  (!joined & s2.op = DIRTY & !hit_found & !free_found & (bypass4 | bypass5));
-        if s2.kept & !slot_odd then
+        if s2.kept & !second then
           assert !(bypass4 | bypass5) "kept event still finds a way held";
           assert result.valid & result.set = s2.set "kept event takes the result of another set";
         end;
@@ -1224,8 +1244,13 @@ begin
 
     forward_ok := head.valid & s2.valid & s2.op != AGE & s2.key = ev_key &
                   (s2.op = DIRTY | (s2.op = INVAL & ev_inval)) & (FOLLOWER | !hold2_early);
-    read_ok := slot_odd & !s2.valid & !key_conflict;
-    op_ok := slot_odd & !s2.valid & !set_conflict & !follower.valid;
+    if ANY_CYCLE then
+      read_ok := !s2.valid & !write_due & !key_conflict;
+      op_ok := !s2.valid & !write_due & !set_conflict & !follower.valid;
+    else
+      read_ok := slot_odd & !s2.valid & !key_conflict;
+      op_ok := slot_odd & !s2.valid & !set_conflict & !follower.valid;
+    end;
     event_enter := head.valid & op_pick = 0 & (forward_ok | read_ok) & !follower.valid;
     op_enter := op_pick > 0 & op_ok;
 
@@ -1284,11 +1309,44 @@ begin
 
     dir_read := (event_enter & !forward_ok) | op_enter;
     if dir_read then
-      assert !dir_write "directory read and write in one cycle";
       n_dir_rdata := dir[enter_set];
     end;
 
-    n_slot_odd := !slot_odd;
+    if ANY_CYCLE then
+      n_keep_more := hold2 & !keep_more;
+    else
+      n_slot_odd := !slot_odd;
+    end;
+  end;
+
+  -- Write-back of the pending result to the directory and the bucket store. It comes after admission,
+  -- because release 1.2 writes only in a cycle without a read. A result that stage 5 loads in this cycle
+  -- stays pending.
+  if ANY_CYCLE then
+    dir_write := result.pending & !dir_read & !row_read & pipe_moves;
+    if write_due & pipe_moves then
+      assert !dir_read "directory read while the pending result is due";
+      assert !row_read "bucket store read while the pending result is due";
+    end;
+  else
+    dir_write := result.pending & !slot_odd & pipe_moves;
+  end;
+  if dir_write then
+    assert !dir_read "directory read and write in one cycle";
+    assert !row_read "bucket store read and write in one cycle";
+    n_dir[result.set] := result.dir;
+    n_rows[result.set][result.way] := result.row;
+    n_set_valid[result.set] := true;
+    if !produce5 then
+      n_result.pending := false;
+    end;
+  end;
+  if pipe_moves & produce5 & result.pending & !dir_write then
+    assert result.set = work[5].set & result.way = work[5].way
+      "unwritten result overwritten by another bucket";
+  end;
+  if ANY_CYCLE & pipe_moves then
+    n_result_waited := result.pending & !dir_write & !produce5;
   end;
 
   ---------------------------------------------------------------- intake
@@ -1725,6 +1783,8 @@ begin
   match_reg := n_match_reg;
   outstanding := n_outstanding;
   slot_odd := n_slot_odd;
+  keep_more := n_keep_more;
+  result_waited := n_result_waited;
   head := n_head;
   s2 := n_s2;
   work := n_work;
@@ -1885,6 +1945,15 @@ cover "notice walk reads its row again"
 
 cover "follower waits"
   !FOLLOWER | (KEYS + SETS - 1) / SETS <= WAYS | EVENT_BUDGET < WAYS + 2 | follower.valid;
+
+-- A result held by a read entry finds stage 2 full in its due cycle, so an entry waits for the due write
+-- only after a row read held it, and that takes a second set or way.
+cover "pending result waits for a read"
+  !ANY_CYCLE | EVENT_BUDGET < 2 | (result.pending & result_waited);
+
+cover "entry waits for the due result"
+  !ANY_CYCLE | KEYS < 2 | (SETS = 1 & WAYS = 1) | EVENT_BUDGET < 4 |
+  (result.pending & result_waited & !s2.valid & head.valid);
 
 liveness "everything drains"
   intake_count = 0 & !head.valid & !s2.valid & !snap.valid & !snap_q.valid & !cpl_port.valid & !walking &

@@ -230,7 +230,9 @@ STAMP_INPUTS_eco_layout = flow/eco_functional.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
 $(ECO_BUILD)/src/design.json: $(STAMP_DIR)/eco_sources.sha
 	$(PYTHON) scripts/eco_sources.py --out $(ECO_BUILD)/src $(addprefix --patch ,$(ECO_PATCHES))
 
-$(ECO_BUILD)/resynth/flc.v: $(ECO_BUILD)/src/design.json $(STAMP_DIR)/eco_synth.sha
+# Synthesis follows the content of the RTL and its patches only: the patched copy is an order-only
+# prerequisite, so a change of a bench patch, which rewrites the copy, does not resynthesize.
+$(ECO_BUILD)/resynth/flc.v: $(STAMP_DIR)/eco_synth.sha | $(ECO_BUILD)/src/design.json
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO_BUILD)/src/design.json"))["files"]))' > $(ECO_BUILD)/eco_rtl.f
 	$(GATESYN) tools/synth.tcl $(ECO_BUILD)/eco_rtl.f constraints/func.sdc $(ECO_BUILD)/resynth > $(ECO_BUILD)/resynth/synth.log 2>&1 \
@@ -270,7 +272,9 @@ $(ECO2_STAMPS)/%.sha: FORCE
 $(ECO2_BUILD)/src/design.json: $(ECO2_STAMPS)/eco2_sources.sha
 	$(PYTHON) scripts/eco_sources.py --out $(ECO2_BUILD)/src $(addprefix --patch ,$(ECO2_PATCHES))
 
-$(ECO2_BUILD)/resynth/flc.v: $(ECO2_BUILD)/src/design.json $(ECO2_STAMPS)/eco2_synth.sha
+# Synthesis follows the content of the RTL and its patches only: the patched copy is an order-only
+# prerequisite, so a change of a bench patch, which rewrites the copy, does not resynthesize.
+$(ECO2_BUILD)/resynth/flc.v: $(ECO2_STAMPS)/eco2_synth.sha | $(ECO2_BUILD)/src/design.json
 	@mkdir -p $(@D)
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO2_BUILD)/src/design.json"))["files"]))' > $(ECO2_BUILD)/eco_rtl.f
 	$(GATESYN) tools/synth.tcl $(ECO2_BUILD)/eco_rtl.f constraints/func.sdc $(ECO2_BUILD)/resynth > $(ECO2_BUILD)/resynth/synth.log 2>&1 \

@@ -431,10 +431,43 @@ foreach inst $new_cells {
 }
 global_connect
 
+# Leaf copies back among their flops
+# The global placer leaves clock nets out, so spreading moves a leaf copy with its enable's neighbours:
+# in run 13's first build one copy ended 69 um from its only flop, whose clock pin then read 63 ps of
+# slew at TT against 60. Each copy goes back to the centre of its sinks before every legalisation.
+proc centre_leaf_copies {} {
+    if {![info exists ::leaf_copies]} return
+    set block [ord::get_db_block]
+    set farthest 0.0
+    foreach name $::leaf_copies {
+        set copy [$block findInst $name]
+        if {$copy eq "NULL"} continue
+        set sinks {}
+        foreach output [$copy getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm getInst] ne $copy} { lappend sinks [center [$iterm getInst]] }
+            }
+        }
+        if {[llength $sinks] == 0} continue
+        set sum_x 0.0; set sum_y 0.0
+        foreach at $sinks {
+            set sum_x [expr {$sum_x + [lindex $at 0]}]; set sum_y [expr {$sum_y + [lindex $at 1]}]
+        }
+        set centre [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+        set farthest [expr {max($farthest, [distance [center $copy] $centre])}]
+        set box [$copy getBBox]
+        $copy setLocation [expr {round([lindex $centre 0] - [$box getDX] / 2.0)}] [expr {round([lindex $centre 1] - [$box getDY] / 2.0)}]
+        $copy setPlacementStatus PLACED
+    }
+    puts "eco2: [llength $::leaf_copies] leaf copies moved back to their sinks, the farthest by [format %.1f [expr {$farthest / [$block getDbUnitsPerMicron]}]] um"
+}
+
 # Legalisation with every standing cell of its released size locked, so only new cells and cells that
 # repair resized move
 proc legalise {{keep_out {}}} {
     set block [ord::get_db_block]
+    centre_leaf_copies
     set blockages {}
     foreach box $keep_out { lappend blockages [odb::dbBlockage_create $block {*}$box] }
     set locked {}

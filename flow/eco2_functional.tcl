@@ -431,47 +431,16 @@ foreach inst $new_cells {
 }
 global_connect
 
-# Leaf copies back among their flops
-# The global placer leaves clock nets out, so spreading moves a leaf copy with its enable's neighbours:
-# in run 13's first build one copy ended 69 um from its only flop, whose clock pin then read 63 ps of
-# slew at TT against 60. Each copy goes back to the centre of its sinks before every legalisation.
-proc centre_leaf_copies {} {
-    if {![info exists ::leaf_copies]} return
-    set block [ord::get_db_block]
-    set farthest 0.0
-    foreach name $::leaf_copies {
-        set copy [$block findInst $name]
-        if {$copy eq "NULL"} continue
-        set sinks {}
-        foreach output [$copy getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            foreach iterm [[$output getNet] getITerms] {
-                if {[$iterm getInst] ne $copy} { lappend sinks [center [$iterm getInst]] }
-            }
-        }
-        if {[llength $sinks] == 0} continue
-        set sum_x 0.0; set sum_y 0.0
-        foreach at $sinks {
-            set sum_x [expr {$sum_x + [lindex $at 0]}]; set sum_y [expr {$sum_y + [lindex $at 1]}]
-        }
-        set centre [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-        set farthest [expr {max($farthest, [distance [center $copy] $centre])}]
-        set box [$copy getBBox]
-        $copy setLocation [expr {round([lindex $centre 0] - [$box getDX] / 2.0)}] [expr {round([lindex $centre 1] - [$box getDY] / 2.0)}]
-        $copy setPlacementStatus PLACED
-    }
-    puts "eco2: [llength $::leaf_copies] leaf copies moved back to their sinks, the farthest by [format %.1f [expr {$farthest / [$block getDbUnitsPerMicron]}]] um"
-}
-
 # Legalisation with every standing cell of its released size locked, so only new cells and cells that
 # repair resized move
+set moved_copies {}
 proc legalise {{keep_out {}}} {
     set block [ord::get_db_block]
-    centre_leaf_copies
     set blockages {}
     foreach box $keep_out { lappend blockages [odb::dbBlockage_create $block {*}$box] }
     set locked {}
     foreach name $::standing {
+        if {[dict exists $::moved_copies $name]} continue
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         if {[[$inst getMaster] getName] eq [dict get $::standing_master $name]} {
@@ -1280,6 +1249,38 @@ global_route -start_incremental
 repair_electrical
 repair_setup
 repair_hold
+
+# Leaf copies back among their flops
+# The global placer leaves clock nets out, so spreading moves a leaf copy with its enable's neighbours:
+# in run 13 one copy ended 69 um from its only flop, whose clock pin read 63.2 ps of slew at TT against
+# 60 and failed sign-off's clocks check. A copy more than 10 um from the centre of its flops goes back
+# there, and its nets are routed again with the repair's. (Done before every legalisation, this moved
+# the spreading's other cells too, and the repair on the global routes then missed by 45 ps.)
+set copy_reach 10.0
+foreach name $leaf_copies {
+    set copy [$block findInst $name]
+    if {$copy eq "NULL"} continue
+    set sinks {}
+    foreach output [$copy getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm getInst] ne $copy} { lappend sinks [center [$iterm getInst]] }
+        }
+    }
+    if {[llength $sinks] == 0} continue
+    set sum_x 0.0; set sum_y 0.0
+    foreach at $sinks {
+        set sum_x [expr {$sum_x + [lindex $at 0]}]; set sum_y [expr {$sum_y + [lindex $at 1]}]
+    }
+    set centre [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    set gap [expr {[distance [center $copy] $centre] / double($micron)}]
+    if {$gap <= $copy_reach} continue
+    set box [$copy getBBox]
+    $copy setLocation [expr {round([lindex $centre 0] - [$box getDX] / 2.0)}] [expr {round([lindex $centre 1] - [$box getDY] / 2.0)}]
+    $copy setPlacementStatus PLACED
+    dict set moved_copies $name $gap
+    puts "eco2: leaf copy $name moved back to its [llength $sinks] flops from [format %.1f $gap] um away"
+}
 legalise $macro_keep_out
 set touched {}
 foreach net [$block getNets] {

@@ -1300,6 +1300,48 @@ stop_on_congestion $repair_report repair
 detailed_route -output_drc $eco2_dir/11_eco2.repair.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers 1] -verbose 1
 
+# Second repair on the moved copies' new wires
+# The first repair timed the copies' nets on their old wires. Moved, two copies' scan enable pins read
+# 0.323 ns of slew at SS against 0.32 in run 13, so the routed layout is extracted and repaired once more.
+if {[dict size $moved_copies] > 0} {
+    extract_wires repaired
+    set moved_copies {}
+    set repair_signatures {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} { dict set repair_signatures [$net getName] [net_signature $net] }
+    }
+    set standing {}
+    set standing_master {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend standing [$inst getName]
+            dict set standing_master [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    global_route -start_incremental
+    repair_electrical
+    repair_setup
+    repair_hold
+    legalise $macro_keep_out
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $repair_signatures $name] || [dict get $repair_signatures $name] ne [net_signature $net]} {
+            dict set touched [string map {\\ {}} $name] $net
+        }
+    }
+    drop_wires $touched
+    puts "eco2: second repair: [dict size $touched] nets to route again"
+    set repair_report $eco2_dir/11_eco2.repair2.congestion.rpt
+    file delete $repair_report
+    clear_route_markers
+    global_route -end_incremental -congestion_report_file $repair_report
+    stop_on_congestion $repair_report repair2
+    detailed_route -output_drc $eco2_dir/11_eco2.repair2.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers 1] -verbose 1
+}
+
 # Fill and results
 set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 filler_placement $filler_masters

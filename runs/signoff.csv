@@ -59,31 +59,31 @@ flc-eco2,bench_cross_bucket_one_key_per_set_cycles_per_event,2
 flc-eco2,bench_cross_bucket_one_set_2_keys_cycles_per_event,2
 flc-eco2,bench_cross_bucket_one_set_3_keys_cycles_per_event,2
 flc-eco2,bench_cross_bucket_one_set_4_keys_cycles_per_event,2
-flc-eco2,bench_run_2_other_set_cycles_per_run,4
-flc-eco2,bench_run_2_same_set_cycles_per_run,4
+flc-eco2,bench_run_2_other_set_cycles_per_run,3
+flc-eco2,bench_run_2_same_set_cycles_per_run,3
 flc-eco2,bench_run_3_other_set_cycles_per_run,4
 flc-eco2,bench_run_3_same_set_cycles_per_run,4
-flc-eco2,bench_run_4_other_set_cycles_per_run,6
-flc-eco2,bench_run_4_same_set_cycles_per_run,6
+flc-eco2,bench_run_4_other_set_cycles_per_run,5
+flc-eco2,bench_run_4_same_set_cycles_per_run,5
 flc-eco2,bench_same_bucket_cycles_per_event,1
 flc-eco2,bench_same_bucket_end_ns,1236.5
 flc-eco2,bench_same_bucket_start_ns,96.7
 flc-eco2,bench_shift_end_ns,25196.8
 flc-eco2,bench_shift_start_ns,196.2
-flc-eco2,bench_stress_end_ns,47860.5
-flc-eco2,bench_stress_start_ns,27844.5
-flc-eco2,bench_workload_end_ns,47872.7
-flc-eco2,bench_workload_start_ns,26619.7
-flc-eco2,cell_area_um2,12924.1
+flc-eco2,bench_stress_end_ns,47233.3
+flc-eco2,bench_stress_start_ns,27217.3
+flc-eco2,bench_workload_end_ns,47243.3
+flc-eco2,bench_workload_start_ns,25689.7
+flc-eco2,cell_area_um2,12940.4
 flc-eco2,core_area_um2,48212
 flc-eco2,die_area_um2,50166.9
-flc-eco2,excepted_endpoints,56038
+flc-eco2,excepted_endpoints,56996
 flc-eco2,exceptions,26
-flc-eco2,hold_slack_ns,0.011944
+flc-eco2,hold_slack_ns,0.011603
 flc-eco2,max_delays_ns,6.111
 flc-eco2,period_ns,1.111
-flc-eco2,power_mw,33.2858
-flc-eco2,setup_slack_ns,0.022409
-flc-eco2,synth_cells,68914
-flc-eco2,timed_endpoints,145313
-flc-eco2,wire_length_um,694082
+flc-eco2,power_mw,32.1514
+flc-eco2,setup_slack_ns,0.014622
+flc-eco2,synth_cells,69305
+flc-eco2,timed_endpoints,145333
+flc-eco2,wire_length_um,695431

@@ -357,7 +357,7 @@ unstated. The RTL already had them, and the documents now state them.
    * - H6
      - The write enable now follows the entry decision and the freeze in the same cycle, and drives nine macros' write enable and address. The plan's table of lengthened paths left it out.
      - medium
-     - Listed in the plan. Its slack comes from the layout of run 13.
+     - Listed in the plan. Sign-off of run 13 passes slack (setup +15.7 ps at SS) and electrical on the final layout.
      - sign-off slack of run 13
    * - H7
      - An ageing or flush operation might never enter while runs of two of its set stream.

@@ -160,7 +160,7 @@ Results of two buckets therefore come at least two cycles apart, and a pending
 write-back is never overwritten by another bucket's result. Across buckets the
 block takes one event per two cycles, which is the stated rate.
 
-.. list-table:: Rates by release at steady state in the workload run, cycles per event across buckets and cycles per run for runs of one key (release 1.2 bench on each release's RTL)
+.. list-table:: Rates by release at steady state in the workload run, cycles per event across buckets and cycles per run for runs of one key (release 1.2 bench on each release's RTL, runs 11 and 13)
    :header-rows: 1
 
    * - Pattern
@@ -353,6 +353,10 @@ When a new key finds its set full, the way with the oldest age stamp (the
 lowest way on a tie) is evicted and issued. A way with an event of its key
 between the lookup and the insert stage is never chosen, and if all four have
 one, the new key's event waits until one has none.
+In releases 1.1 and 1.2 a way that an event of another key holds in stages 4
+and 5 counts as such a way, and the new key's event is kept in stage 2 for two
+cycles. It then chooses its victim from the result that those events left, so
+the key directly ahead of it may be the one evicted.
 
 Full rows leave from the forwarded copy. When the insert stage brings a row to
 16 records, stripe issue takes the row from the insert stage's result, and the

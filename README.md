@@ -13,7 +13,7 @@ staggered shift clocks.
 ![Floorplan of release 1.2's final layout: the eleven SRAMs, cells coloured by unit, pins by edge](runs/layout_1_2.png)
 
 The picture is drawn by `scripts/layout_pictures.py` from release 1.2's
-final layout (run 12, `runs/layout_1_2.png`; its routed wiring is
+final layout (run 13, `runs/layout_1_2.png`; its routed wiring is
 `runs/routed_1_2.png` and its routing use per tile `runs/routing_use_1_2.png`).
 Release 1.1's pictures of runs 09 and 10 are `runs/layout_1_1.png`,
 `runs/routed_1_1.png` and `runs/routing_use_1_1.png`, and release 1.0's of
@@ -22,10 +22,11 @@ drop maps of both workloads (`runs/ir_*.png`).
 
 ## Targets and results
 
-Two releases are signed off. Release 1.2 has a routed layout (run 12) that
-passes every sign-off check but its goals: runs of two and four events of one
-key miss the requirement's rates, so `flc-eco2` is not signed off (section
-Release 1.2). Release 1.0 is the layout of run 08 (commit 8ede64c),
+Three releases are signed off. Release 1.2 (run 13, layout at commit
+b16ee3c) is the functional ECO of release 1.1 that keeps the requirement's
+rates for every pattern judged, runs of one key included: `SIGNOFF PASS
+flc-eco2` with `--release` (30 passed, `record` among them), every goal met (section Release 1.2).
+Release 1.0 is the layout of run 08 (commit 8ede64c),
 rebuilt in run 09 and signed off again with `--release`. Release 1.1 is its
 functional ECO, made on release 1.0's routed database so that keys of one
 directory set keep one event per two cycles (below and
@@ -40,7 +41,7 @@ PASS flc`, 28 passed, and `SIGNOFF PASS flc-eco`, 29 passed; `lock` was not
 applicable there, with no `../shared` beside the clone, and passed on its
 own in the working copy), the shift workload, every own check and both sets
 of views passing, exit 0 in 144 minutes (`runs/10_make_signoff_fresh_clone.rst`).
-Every figure in the two release columns below is the same in runs 09 and 10.
+Every figure in the release 1.0 and 1.1 columns below is the same in runs 09 and 10.
 
 Run 12 rebuilt all three layouts from an empty build folder on a new machine.
 There release 1.1's patch search ended on another patch, equal to the
@@ -62,10 +63,10 @@ eco2-layout` builds release 1.0 only to its final database and not its GDS
 SRAM timing and power rest on typical-only or run-time views of the kit's
 SRAMs, so those figures are estimates.
 
-| Target | Specification | Release 1.0 (run 08, commit 8ede64c) | Release 1.1 (run 09, commit d0ade3e) | Release 1.2 (run 12, layout at commit de4f6c9) | Status |
+| Target | Specification | Release 1.0 (run 08, commit 8ede64c) | Release 1.1 (run 09, commit d0ade3e) | Release 1.2 (run 13, layout at commit b16ee3c) | Status |
 |---|---|---|---|---|---|
-| Core clock | 900 MHz at SS, every mode | setup slack +21.3 ps (capture, SS), +35.0 ps in func | +19.4 ps (capture and func, SS) | +22.4 ps (func and bist, SS; capture +23.5), sign-off of run 12 | met in all three, estimate |
-| Hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps (FF) | +7.8 ps (FF) | +11.9 ps (FF) | met in all three |
+| Core clock | 900 MHz at SS, every mode | setup slack +21.3 ps (capture, SS), +35.0 ps in func | +19.4 ps (capture and func, SS) | +15.7 ps (capture, SS; func and bist +40.9), sign-off of run 13 | met in all three, estimate |
+| Hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps (FF) | +7.8 ps (FF) | +4.9 ps (FF) | met in all three |
 | Port budgets | 40% west, 55% east, 45% APB | sign-off `sdc` and `constrained` passed | passed | sign-off `sdc` and `constrained` passed | met |
 | Throughput, same bucket | one event per cycle | 1.000 cycles per event | 1.000 | 1.000 | met |
 | Across buckets, one key a directory set | one event per two cycles | 1.957 (release bench); 2.000 (release 1.1 bench on release 1.0 RTL) | 2.000 | 2.000 | met |
@@ -73,100 +74,98 @@ SRAMs, so those figures are estimates.
 | Across buckets, three keys of one set in turn | one event per two cycles | 4.000 (release 1.1 bench) | 2.000 | 2.000 | 1.0 open, 1.1 and 1.2 met |
 | Across buckets, four keys of one set in turn | one event per two cycles | 4.000 (release 1.1 bench) | 2.000 | 2.000 | 1.0 open, 1.1 and 1.2 met |
 | Across buckets, fills in consecutive slots | one event per two cycles | not measured | 2.125 to 2.188 when two to four keys fill together (bench, design review E7) | 2.000 for two, three and four keys of one set and 2, 4 and 16 keys of different sets from empty buckets (sign-off goals) | open in 1.0 and 1.1 (`signoff/pending`), met in 1.2 |
-| Stripes | at most one per 16 insertions | 501 stripes for 8,000 dirty events in the stress window (one per 16.0), counted by `make access-count` | 501 for 8,000 in its stress window (run 10, `make eco-reports`) | 501 for 8,000 in its stress window (run 12, `make eco2-reports`), which holds release 1.1's pattern, not the stripe bursts; 64 descriptors for 1,057 insertions with sixteen keys from empty buckets (bench) | met; 1.2's window without bursts open (`signoff/pending`) |
-| Runs of r events of one key in turn with another key | 2 + (r-1) cycles a run: 3, 4, 5 | 6, 6, 8 (same set), 4, 4, 6 (other set), release 1.2 bench | 4, 6, 6 and 4, 4, 6 | 4, 4, 6 and 4, 4, 6 (sign-off goals) | runs of 3 met in 1.2; runs of 2 and 4 open in every release (`signoff/pending`) |
-| Utilization | 56% at RTL freeze | 55.6%, core 268.92 x 179.28 um | 56.2% placed (own check) | 57.6% placed (own check fails: 56% with 1% either way) | 1.0 and 1.1 met, 1.2 open (`signoff/pending`) |
+| Stripes | at most one per 16 insertions | 501 stripes for 8,000 dirty events in the stress window (one per 16.0), counted by `make access-count` | 501 for 8,000 in its stress window (run 10, `make eco-reports`) | 496 stripes in its stress window, which now holds sixteen keys in plain round robin from empty buckets, sixteen descriptors back to back every 512 cycles; 528 for 8,679 insertions over the busy phase, checked by the bench (run 13) | met |
+| Runs of r events of one key in turn with another key | 2 + (r-1) cycles a run: 3, 4, 5 | 6, 6, 8 (same set), 4, 4, 6 (other set), release 1.2 bench | 4, 6, 6 and 4, 4, 6 | 3, 4, 5 and 3, 4, 5 (sign-off goals, run 13) | met in 1.2; open in 1.0 and 1.1 (`signoff/pending`) |
+| Utilization | 56% at RTL freeze | 55.6%, core 268.92 x 179.28 um | 56.2% placed (own check) | 57.6% placed (own check fails: 56% with 1% either way; run 13) | 1.0 and 1.1 met, 1.2 open (`signoff/pending`) |
 | Die area goal | at most 50,167 um2 | 50,167 um2 (273.24 x 183.60 um, 1.49:1) | 50,167 um2, outline frozen | 50,167 um2, outline frozen | met |
-| Size | about 50,000 placed instances | 65,879 synthesized cells, 76,154 placed cells; the 48 in-flight entries take 32,374 | 65,616 synthesized, 75,918 placed | 68,914 synthesized, 68,717 in sign-off's count (buffers and ties aside), 80,164 in the final netlist by the own SLVT check | over: entries at the minimum of 48 |
+| Size | about 50,000 placed instances | 65,879 synthesized cells, 76,154 placed cells; the 48 in-flight entries take 32,374 | 65,616 synthesized, 75,918 placed | 69,305 synthesized, 69,073 in sign-off's count (buffers and ties aside), 80,791 in the final netlist by the own SLVT check | over: entries at the minimum of 48 |
 | SLVT | at most 28% of cells | 0% | 0% | 0% | met (own check) |
-| Scan | 32 chains, 8 per group, lengths within 2% | 32 chains of 508 to 509 flops, 0.20% | the same chains, 0.20% | 32 chains of 532 to 542 flops, 1.88% | met (own check) |
-| Shift stagger | within 100 ps of 1.25 ns at the flops | 45.1 ps at SS, 28.1 ps at FF | 44.2 ps at SS, 28.7 ps at FF | 58.0 ps at SS, 34.1 ps at FF | met (own check) |
-| Static IR, functional stress window | under 3% at 1.25x power (2.4% at the workload) | 1.56% VDD, 1.43% VSS at 31.1 mW | 1.57% VDD, 1.45% VSS at 31.0 mW | 1.62% VDD, 1.54% VSS at 33.3 mW | met, estimate |
-| Power, same-bucket phase | recorded beside the stress window | 23.9 mW (96.7 to 1,236.5 ns, `flc-same-bucket`, run 09 by hand and run 10 by `make same-bucket`) | 23.8 mW (the same phase, `make eco-same-bucket`, run 10) | 26.0 mW (the same phase, `make eco2-same-bucket`, run 12) | below the stress window in all three, which sign-off's IR covers |
-| Static IR, shift | as above | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off); 0.68% and 0.93% by the own script | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off, `flc-eco-shift`); 0.67% and 0.92% by the own script | 0.80% VDD, 1.11% VSS at 12.4 mW (sign-off, `flc-eco2-shift`); 0.69% and 0.94% by the own script | met, estimate |
+| Scan | 32 chains, 8 per group, lengths within 2% | 32 chains of 508 to 509 flops, 0.20% | the same chains, 0.20% | 32 chains of 532 to 542 flops, 1.88% (run 13) | met (own check) |
+| Shift stagger | within 100 ps of 1.25 ns at the flops | 45.1 ps at SS, 28.1 ps at FF | 44.2 ps at SS, 28.7 ps at FF | 67.3 ps at SS, 33.1 ps at FF | met (own check) |
+| Static IR, functional stress window | under 3% at 1.25x power (2.4% at the workload) | 1.56% VDD, 1.43% VSS at 31.1 mW | 1.57% VDD, 1.45% VSS at 31.0 mW | 1.55% VDD, 1.45% VSS at 32.2 mW (run 13, window with the stripe bursts) | met, estimate |
+| Power, same-bucket phase | recorded beside the stress window | 23.9 mW (96.7 to 1,236.5 ns, `flc-same-bucket`, run 09 by hand and run 10 by `make same-bucket`) | 23.8 mW (the same phase, `make eco-same-bucket`, run 10) | 29.7 mW (the same phase, `make eco2-same-bucket`, run 13) | below the stress window in all three, which sign-off's IR covers |
+| Static IR, shift | as above | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off); 0.68% and 0.93% by the own script | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off, `flc-eco-shift`); 0.67% and 0.92% by the own script | 0.80% VDD, 1.11% VSS at 12.4 mW (sign-off, `flc-eco2-shift`, run 13); 0.69% and 0.94% by the own script | met, estimate |
 | SRAM power | 2.0, 1.6, 0.8 mW accessed every cycle, 0.05 mW idle in shift | generated views give exactly these; 0.051 mW a macro in shift | the same views | the same views | met |
-| SRAM clock lead | about 60 ps ahead of the group's flops | 63.5 ps for one in-flight SRAM, 42 to 46 ps for the other and the directory, -39 to +34 ps for the bucket SRAMs (SS) | clock tree frozen from 1.0 | clock tree frozen from 1.1; the new flops hang on existing leaves or on copies of leaf drivers | not met; no path needs it |
+| SRAM clock lead | about 60 ps ahead of the group's flops | 63.5 ps for one in-flight SRAM, 42 to 46 ps for the other and the directory, -39 to +34 ps for the bucket SRAMs (SS) | clock tree frozen from 1.0 | clock tree frozen from 1.1; the new flops hang on existing leaves or on 141 copies of leaf drivers | not met; no path needs it |
 | Hold buffers | under 8% of cell area | 1.62% | 1.63% | 1.83% | met (own check) |
 | DRC, LVS | no class of error beyond a stock block's | passed, with the SRAM cells empty in the GDS | passed, the same | passed, the same | met |
-| Scan shift and BIST on the final netlist | pass | 32 chains, 16,273 flops, 1,022 shifts, 0 errors; BIST passes clean and fails on each of three stuck-at faults | the same figures on the ECO netlist | 32 chains, 17,108 flops, 1,088 shifts, 0 errors; BIST passes clean and fails on each of three stuck-at faults | met (own check) |
+| Scan shift and BIST on the final netlist | pass | 32 chains, 16,273 flops, 1,022 shifts, 0 errors; BIST passes clean and fails on each of three stuck-at faults | the same figures on the ECO netlist | 32 chains, 17,109 flops, 1,088 shifts, 0 errors; BIST passes clean and fails on each of three stuck-at faults (run 13) | met (own check) |
 | Four-state check | no unknown at outputs after reset | 0 unknown of 14,014 samples, RTL and netlist | 0 of 14,014, patched RTL and ECO netlist | 0 of 14,014, patched RTL and ECO netlist | met (own check) |
-| Bench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% and 100%; 28 of 30 and 19 of 20 | 12 runs pass (patched bench); 100% and 100%; 28 of 30 and 19 of 20 | 12 runs pass (release 1.2 bench); 100% of 1,112 lines and 542 branches; 28 of 30 and 20 of 20 | met |
-| Hand-off views | every view built and read back | GDS, LEF, Liberty (func, shift, capture at SS and FF), netlists, SPEF, SDC per mode, scan description; 21 read-back checks pass, SDC slack within 0.74 ps of sign-off | the same views from the ECO layout in `build/eco/views` (`make eco-views`); 21 read-back checks pass, SDC slack within 0.16 ps of sign-off | the same views in `build/eco2/views` (`make views`); 21 read-back checks pass, SDC slack within 1.5 ps of sign-off (run 12) | met |
+| Bench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% and 100%; 28 of 30 and 19 of 20 | 12 runs pass (patched bench); 100% and 100%; 28 of 30 and 19 of 20 | 12 runs pass (release 1.2 bench with the write-back cases); 100% of 1,115 lines and 544 branches; 28 of 30 and 20 of 20 (run 13) | met |
+| Hand-off views | every view built and read back | GDS, LEF, Liberty (func, shift, capture at SS and FF), netlists, SPEF, SDC per mode, scan description; 21 read-back checks pass, SDC slack within 0.74 ps of sign-off | the same views from the ECO layout in `build/eco/views` (`make eco-views`); 21 read-back checks pass, SDC slack within 0.16 ps of sign-off | the same views in `build/eco2/views` (`make views`); 21 read-back checks pass, SDC slack within 1.6 ps of sign-off (run 13) | met |
 
 ## Release 1.2
 
 Release 1.2 is the functional ECO of release 1.1 that closes design review
-E7 and the run cost of E4 for runs of three (`doc/release_1_2.rst`; review
-findings G1 to G12 in `doc/design_review.rst`). Buckets that fill in
-consecutive slots no longer freeze the pipeline: the snapshot register is
-freed at the hand-over and descriptors are sent from the in-flight store's
-record SRAMs through a send queue with one place per entry and three beat
-registers. An event of the same key may follow an event that stage 2 may
-keep, and waits in a follower register if it is kept. Its RTL and bench are
-the patches `eco/rtl2.patch` and `eco/tb2.patch`, applied after release 1.1's
-(`make eco2-sources`, copy in `build/eco2/src`). Its records are run 11 (RTL,
-bench, model: `runs/11_release_1_2_rtl.rst`) and run 12 (layout and sign-off:
-`runs/12_release_1_2_layout.rst`).
+E7 and E4 (`doc/release_1_2.rst`; review findings G1 to G12 and H1 to H11 in
+`doc/design_review.rst`). Buckets that fill in consecutive slots no longer
+freeze the pipeline: the snapshot register is freed at the hand-over and
+descriptors are sent from the in-flight store's record SRAMs through a send
+queue with one place per entry and three beat registers. An event of the
+same key may follow an event that stage 2 may keep, and waits in a follower
+register if it is kept. The bucket pipeline has no two-cycle slots any more:
+a new key's event enters in any cycle behind an empty stage 2, and the
+pending write-back goes to the directory and the bucket store in the first
+cycle in which neither is read, so a run of r events of one key takes r + 1
+cycles. Its RTL and bench are the patches `eco/rtl2.patch` and
+`eco/tb2.patch`, applied after release 1.1's (`make eco2-sources`, copy in
+`build/eco2/src`). Its records are run 11 (send queue and follower:
+`runs/11_release_1_2_rtl.rst`), run 12 (first layout:
+`runs/12_release_1_2_layout.rst`) and run 13 (without the slots, layout and
+sign-off: `runs/13_release_1_2_without_slots.rst`).
 
-| Pattern (release 1.2 bench; release 1.2 figures from sign-off of run 12) | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
+| Pattern (release 1.2 bench; release 1.2 figures from sign-off's goals of run 13) | Limit | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
 | one key a set; two to four keys of one set, fills spread | 2 | 2.000; 4.000 | 2.000 | 2.000 |
 | two, three, four keys of one set from empty buckets | 2 | 4.062, 4.083, 4.094 | 2.125, 2.167, 2.188 | 2.000 |
 | 2, 4, 16 keys of different sets from empty buckets | 2 | 2.125, 2.188, 2.234 | 2.125, 2.188, 2.234 | 2.000 |
-| runs of 2, same set / other set (cycles a run) | 3 | 6 / 4 | 4 / 4 | 4 / 4 |
+| runs of 2, same set / other set (cycles a run) | 3 | 6 / 4 | 4 / 4 | 3 / 3 |
 | runs of 3 | 4 | 6 / 4 | 6 / 4 | 4 / 4 |
-| runs of 4 | 5 | 8 / 6 | 6 / 6 | 6 / 6 |
+| runs of 4 | 5 | 8 / 6 | 6 / 6 | 5 / 5 |
 | same bucket (cycles per event) | 1 | 1.000 | 1.000 | 1.000 |
-| stripes per insertion | at most 1/16 | met | met | met (64 for 1,057 with sixteen keys) |
+| stripes per insertion | at most 1/16 | met | met | met (64 for 1,057 with sixteen keys; 528 for 8,679 over the busy phase) |
 
 The release 1.0 and 1.1 figures are the release 1.2 bench on each release's
 RTL (run 11).
 
-- Layout (run 12, at commit de4f6c9, from an empty build folder):
-  `make eco2-layout` resynthesizes the patched copy, proves the patch
-  against the netlist of release 1.1's layout (14,642 cells, 845 of them
-  flops, for 3,773 changed register and macro inputs; round 9), places it
-  with every unchanged cell locked, stitches the new flops into their groups'
-  chains (532 to 542 flops, 1.88%), hangs them on clock leaves within 3 um of
-  the leaves' sinks or on 136 copies of nearby leaf drivers, and repairs
-  setup from release 1.1's sign-off parasitics. The incremental route of the
-  24,106 nets whose pins changed overflowed (106 gcell edges over capacity;
-  `runs/eco2_run12_incremental_route_congestion.png`), so the stage fell
-  back to the full route, which passed on its fourth try after the new cells
-  were spread from the overflowed edges. The stage's own figures: 16,725
-  cells added, 12,510 removed, 10 renamed, 139 resized, 118 moved; setup
-  +3.7 ps (SS) and hold +13.0 ps (FF) after routing; shift stagger 58.0 ps at
-  SS and 34.1 ps at FF.
+- Layout (run 13, layout at commit b16ee3c): `make eco2-layout`
+  resynthesizes the patched copy, proves the patch against the netlist of
+  release 1.1's layout (14,823 cells, 847 of them flops, for 3,772 changed
+  register and macro inputs; round 13), places it with every unchanged cell
+  locked, stitches the new flops into their groups' chains (532 to 542 flops,
+  1.88%), hangs them on clock leaves within 3 um of the leaves' sinks or on
+  141 copies of nearby leaf drivers, and repairs setup from release 1.1's
+  sign-off parasitics. The incremental route of the 25,444 nets whose pins
+  changed overflowed (75 gcell edges over capacity;
+  `runs/eco2_run13_incremental_route_congestion.png`), so the stage fell
+  back to the full route, which passed on its first try. After routing, 45
+  leaf copies that the spreading had moved more than 10 um from their flops
+  go back to them, and the layout is repaired twice. The stage's own figures:
+  17,348 cells added, 12,506 removed, 10 renamed, 485 resized, 535 moved;
+  82,652 nets routed, 41,182 with other wires than in release 1.1; setup
+  +13.7 ps (capture, SS) and hold +6.2 ps (FF) after routing.
 - Sign-off: `signoff/flc_eco2.toml` (`flc-eco2`) with the locked limits,
-  `files.synth` from the resynthesized copy and a `[frozen]` table against
+  `files.synth` from the resynthesized copy, a `[frozen]` table against
   release 1.1's layout (`signoff/flc_eco2_frozen.toml`, generated by
-  `scripts/eco_frozen_except.py`). Run 12's sign-off with `--record`:
-  `SIGNOFF FAIL flc-eco2`, 28 passed, failed `goals` only (the four
-  run-length figures of runs of two and four); setup +22.4 ps, hold +11.9
-  ps, 33.3 mW, drop 1.62%; sign-off counts 139 cells resized and 54,201 nets
-  rerouted. No second run with `--release` was made; it would fail on the same goals.
+  `scripts/eco_frozen_except.py`), and goals on every across-bucket pattern,
+  every run length and one bucket. Run 13, final build, with `--release`: `SIGNOFF PASS flc-eco2`, 30 passed (56 minutes), every goal met, setup +15.7 ps (capture, SS), hold +4.9 ps (FF), 32.2 mW in the stress window, drop 1.55% VDD and 1.45% VSS; sign-off counts 17,358 cells added, 12,516 removed, 485 resized, 535 moved and 55,421 nets rerouted (`runs/signoff/run13_flc_eco2.txt`). Two earlier builds of run 13 failed `clocks` (a leaf copy 69 um from its flop) and `electrical` (two scan enable pins at 0.323 ns), which the stage now repairs.
 - Own checks on the ECO layout and netlist (`make eco2-own-checks`): chains,
   stagger, hold buffers, SLVT, shift IR, scan shift through every chain,
   BIST and the four-state check pass; the floorplan check fails on
   utilization (57.6% against 56% with 1% either way).
-- Shift workload and views: `flc-eco2-shift` power and IR pass (12.4 mW,
-  drop 0.80% VDD and 1.11% VSS); same-bucket phase 26.0 mW against 33.3 mW
-  in the stress window; `make views-check` (now release 1.2's) passes all 21
-  read-back checks, each mode's SDC within 1.5 ps of sign-off.
-- Open (`signoff/pending`): runs of two and four take 4 and 6 cycles
-  against 3 and 5 in every release (row release-1.2-even-runs), because a new
-  key enters only behind an empty stage 2 in an odd cycle, so `flc-eco2`
-  fails its goals and is not signed off; utilization 57.6% (row
-  release-1.2-utilization); the incremental route failed and every signal
-  net was routed again (row release-1.2-incremental-route); the workload run's
-  stress window holds release 1.1's pattern, not the stripe bursts, so
-  sign-off's power and IR do not see the descriptor stream at full use (row
-  release-1.2-stress-window). The flush tests
-  that catch release 1.2's two new mutant survivors place only set 43 in
-  stage 3 at the flush.
-- Not run in this session: `make signoff` from a fresh clone over all three
-  releases, and so its wall time; release 1.0's rebuilt layout is in section
-  Targets and results.
+- Shift workload, same-bucket phase and views: `flc-eco2-shift` power and IR pass (12.4 mW, drop 0.80% VDD and 1.11% VSS); same-bucket phase 29.7 mW against 32.2 mW in the stress window; `make views-check` (release 1.2's views) passes all 21 read-back checks, each mode's SDC within 1.6 ps of sign-off.
+- Open (`signoff/pending`): utilization 57.6% (row release-1.2-utilization);
+  the incremental route failed and every signal net was routed again (row
+  release-1.2-incremental-route). The patch search is not repeatable: two
+  builds of run 13 on the same inputs proved patches of 14,831 and 14,823
+  cells, so a build from a fresh clone can give another layout than the
+  one signed off. The stress window now holds the stripe bursts, but
+  completions wait longer in it (`cpl_valid` high in 67.7% of its cycles
+  against 24.8% before), as each burst's descriptor reads delay the notice
+  walks (design review G9).
+- Not run: `make signoff` from a fresh clone over all three releases, and so
+  its wall time; a whole `--release` run of release 1.0's rebuilt layout on
+  this machine (section Targets and results).
 
 ## Release 1.1
 
@@ -256,9 +255,9 @@ RTL change needs a reason from a report, a review or a failing test.
     make signoff     # every stage from a clean checkout to GDS, the whole sign-off on both
                      # workloads, the own checks, the views' read-back and the reports, for
                      # release 1.0, then release 1.1 (make eco-signoff) and release 1.2 (make
-                     # eco2-signoff, which fails on release 1.2's goals for runs of two and four)
+                     # eco2-signoff)
     make eco-layout  # release 1.1: the functional ECO of release 1.0 in build/eco
-    make eco2-layout # release 1.2: the functional ECO of release 1.1 in build/eco2 (run 12);
+    make eco2-layout # release 1.2: the functional ECO of release 1.1 in build/eco2 (run 13);
                      # make eco2-bench runs its bench
     make views       # hand-off views of release 1.2 in build/eco2/views (make views-check reads
                      # them back); make eco-views builds release 1.1's in build/eco/views and

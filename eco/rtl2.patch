@@ -81,7 +81,8 @@ diff -ruN a/rtl/flc_directory.sv b/rtl/flc_directory.sv
  // Release 1.1: an event may enter behind another key of its set. Stage 2 then
  // takes the ways that the events ahead hold from stages 4 and 5 (the way
  // bypass), and an event that would evict while such a way is held waits in
- // stage 2 for one slot.
+-// stage 2 for one slot.
++// stage 2 for one slot of two cycles.
 +// Release 1.2: an event of the same key may enter behind an event that stage 2
 +// may keep. If stage 2 keeps it, the follower waits in the follower register
 +// and enters stage 2 when the kept event leaves. A read entry no longer waits
@@ -141,7 +142,7 @@ diff -ruN a/rtl/flc_directory.sv b/rtl/flc_directory.sv
 +  // operation still waits while any key of its set is at stages 3 and 4. An
    // event of the same key enters directly behind an event that stage 2 may
 -  // keep for a slot.
-+  // keep for a slot, and waits in the follower register if it is kept.
++  // keep for two cycles (keep_more), and waits in the follower register if it is kept.
 +  logic       follower_valid;
    logic       forward_ok;
    logic       read_ok;

@@ -1,12 +1,17 @@
 #!/bin/bash
-# Release 1.2's functional patch: eco2_patch.sh BASE_NETLIST ECO_SYNTH LAYOUT_NETLIST OUT_DIR
+# Release 1.2's functional patch: eco2_patch.sh BASE_NETLIST ECO_SYNTH LAYOUT_NETLIST OUT_DIR [HINTS]
 # BASE_NETLIST is what the layout implements: release 1.0's synthesized netlist with release 1.1's patch.
 # scripts/eco2_cones.py finds the changed endpoints and the new registers by simulation, and eqcheck proves
 # the base netlist with the patch equal to the ECO netlist, register by register. Each difference that it
 # reports becomes a pattern of the next round, and the ECO cells that it suspects are copied in the next
 # round rather than matched, until the proof passes.
+# eqcheck reports other differences and suspects from run to run on the same inputs (even with one thread:
+# 71 or 76 differences in round 1), so two searches can end in different patches, and so in different
+# layouts. HINTS (eco/eco2_patch_hints.json) holds the patterns and suspects of the search that built the
+# signed-off layout: the first round starts from them and gives that patch again. The patterns and
+# suspects of every round go to OUT_DIR/hints.json, which make eco2-patch-hints copies to HINTS.
 set -eo pipefail
-base=$1 eco=$2 layout=$3 out=$4
+base=$1 eco=$2 layout=$3 out=$4 hints=${5:-}
 platform=/opt/orfs/flow/platforms/asap7
 rounds=${ECO_ROUNDS:-16}
 
@@ -42,6 +47,11 @@ JOB
 
 witnesses=()
 suspects=()
+if [ -n "$hints" ]; then
+    python3 scripts/eco_patch_hints.py split "$hints" --patterns "$out/hint_patterns.json" --distrust "$out/hint_distrust.json"
+    witnesses+=("$out/hint_patterns.json")
+    suspects+=("$out/hint_distrust.json")
+fi
 for round in $(seq 1 "$rounds"); do
     python3 scripts/eco2_cones.py --release "$base" --eco "$eco" --layout "$layout" \
         $(printf -- "--lef %s " "${lefs[@]}") $(printf -- "--liberty %s " "${libs[@]}") \
@@ -52,6 +62,13 @@ for round in $(seq 1 "$rounds"); do
     tail -4 "$out/proof_$round.log" | tee -a "$out/round_$round.log"
     if [ $status -eq 0 ]; then
         echo "eco_patch: round $round: the patched base netlist equals the ECO netlist"
+        python3 scripts/eco_patch_hints.py merge --out "$out/hints.json" --patterns "${witnesses[@]}" --distrust "${suspects[@]}"
+        if [ -n "$hints" ] && [ "$round" -gt 1 ]; then
+            echo "eco_patch: the hints of $hints did not give a proved patch in the first round, so this patch"
+            echo "eco_patch: can differ from run to run and from the signed-off layout's (make eco2-patch-hints renews them)"
+        elif [ -n "$hints" ]; then
+            echo "eco_patch: the hints of $hints gave the patch in the first round"
+        fi
         exit 0
     fi
     if [ $status -ne 1 ]; then

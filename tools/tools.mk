@@ -261,7 +261,8 @@ ECO2_PATCHES = $(ECO_PATCHES) $(ECO2_RTL_PATCH) $(ECO2_TB_PATCH)
 ECO2_BASE_NETLIST = $(ECO_BUILD)/patch/proof/in/patched.v
 STAMP_INPUTS_eco2_sources = $(ECO2_PATCHES) scripts/eco_sources.py $(FLC_DESIGN) $(FLC_RTL) $(wildcard tb/*.sv models/*.sv tests/*.sv)
 STAMP_INPUTS_eco2_synth = $(ECO_PATCHES) $(ECO2_RTL_PATCH) $(FLC_RTL) constraints/func.sdc tools/synth.tcl
-STAMP_INPUTS_eco2_patch = tools/eco2_patch.sh scripts/eco2_cones.py scripts/eco_cones.py
+ECO2_PATCH_HINTS ?= eco/eco2_patch_hints.json
+STAMP_INPUTS_eco2_patch = tools/eco2_patch.sh scripts/eco2_cones.py scripts/eco_cones.py scripts/eco_patch_hints.py $(ECO2_PATCH_HINTS)
 STAMP_INPUTS_eco2_layout = flow/eco2_functional.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
 
 $(ECO2_STAMPS)/%.sha: FORCE
@@ -283,8 +284,14 @@ $(ECO2_BUILD)/resynth/flc.v: $(ECO2_STAMPS)/eco2_synth.sha | $(ECO2_BUILD)/src/d
 
 $(ECO2_BUILD)/patch/patch.tcl: $(ECO2_BUILD)/resynth/flc.v $(ECO_BUILD)/patch/patch.tcl $(ECO2_STAMPS)/eco2_patch.sha
 	tools/eco2_patch.sh $(ECO2_BASE_NETLIST) $(ECO2_BUILD)/resynth/flc.v $(ECO_BUILD)/10_final.v $(ECO2_BUILD)/patch \
-	    > $(ECO2_BUILD)/patch.log 2>&1 || { tail -20 $(ECO2_BUILD)/patch.log; exit 1; }
-	@grep -E 'endpoints changed|registers added|cells to add|eco_patch' $(ECO2_BUILD)/patch.log | tail -4
+	    $(ECO2_PATCH_HINTS) > $(ECO2_BUILD)/patch.log 2>&1 || { tail -20 $(ECO2_BUILD)/patch.log; exit 1; }
+	@grep -E 'endpoints changed|registers added|cells to add|eco_patch' $(ECO2_BUILD)/patch.log | tail -5
+
+# The patterns and suspects of the last patch search become the hints that the next search starts from.
+# Renew them only with a layout that is then signed off, since they fix the patch and so the layout.
+.PHONY: eco2-patch-hints
+eco2-patch-hints: $(ECO2_BUILD)/patch/patch.tcl
+	cp $(ECO2_BUILD)/patch/hints.json $(ECO2_PATCH_HINTS)
 
 # The stage starts its repair from the parasitics of release 1.1's sign-off run, and routes only the nets
 # whose pins changed or moved. Where that incremental route overflows, the stage stops with its report,

@@ -62,7 +62,8 @@ for round in $(seq 1 "$rounds"); do
     tail -4 "$out/proof_$round.log" | tee -a "$out/round_$round.log"
     if [ $status -eq 0 ]; then
         echo "eco_patch: round $round: the patched base netlist equals the ECO netlist"
-        python3 scripts/eco_patch_hints.py merge --out "$out/hints.json" --patterns "${witnesses[@]}" --distrust "${suspects[@]}"
+        python3 scripts/eco_patch_hints.py merge --out "$out/hints.json" --search tools/eco2_patch.sh \
+            --target eco2-patch-hints --patterns "${witnesses[@]}" --distrust "${suspects[@]}"
         if [ -n "$hints" ] && [ "$round" -gt 1 ]; then
             echo "eco_patch: the hints of $hints did not give a proved patch in the first round, so this patch"
             echo "eco_patch: can differ from run to run and from the signed-off layout's (make eco2-patch-hints renews them)"

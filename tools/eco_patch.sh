@@ -1,13 +1,16 @@
 #!/bin/bash
-# Functional patch of the release layout: eco_patch.sh RELEASE_SYNTH ECO_SYNTH LAYOUT_NETLIST OUT_DIR
+# Functional patch of the release layout: eco_patch.sh RELEASE_SYNTH ECO_SYNTH LAYOUT_NETLIST OUT_DIR [HINTS]
 # scripts/eco_cones.py finds the changed endpoints by simulation. eqcheck then proves the release netlist with
 # the patch equal to the ECO netlist, register by register; each difference it reports becomes a pattern of
 # the next round, until the proof passes.
 set -eo pipefail
-release=$1 eco=$2 layout=$3 out=$4
+release=$1 eco=$2 layout=$3 out=$4 hints=${5:-}
 platform=/opt/orfs/flow/platforms/asap7
 # The proof's witnesses vary from run to run, and so does the number of rounds: 9, 13 and 14 in earlier
-# builds with the same final patch, and more than 16 in a build of 2026-12-24.
+# builds with the same final patch, and more than 16 in a build of 2026-12-24, which also ended in another
+# patch (1,664 cells against 1,677). HINTS (eco/eco_patch_hints.json) holds the patterns of the search that
+# built the signed-off layout: the first round starts from them and gives that patch again. The patterns
+# of every round go to OUT_DIR/hints.json, which make eco-patch-hints copies to HINTS.
 rounds=${ECO_ROUNDS:-40}
 
 libs=()
@@ -41,6 +44,10 @@ threads: 4
 JOB
 
 witnesses=()
+if [ -n "$hints" ]; then
+    python3 scripts/eco_patch_hints.py split "$hints" --patterns "$out/hint_patterns.json" --distrust "$out/hint_distrust.json"
+    witnesses+=("$out/hint_patterns.json")
+fi
 for round in $(seq 1 "$rounds"); do
     python3 scripts/eco_cones.py --release "$release" --eco "$eco" --layout "$layout" \
         $(printf -- "--lef %s " "${lefs[@]}") $(printf -- "--liberty %s " "${libs[@]}") \
@@ -51,6 +58,14 @@ for round in $(seq 1 "$rounds"); do
     tail -4 "$out/proof_$round.log" | tee -a "$out/round_$round.log"
     if [ $status -eq 0 ]; then
         echo "eco_patch: round $round: the patched release netlist equals the ECO netlist"
+        python3 scripts/eco_patch_hints.py merge --out "$out/hints.json" --search tools/eco_patch.sh \
+            --target eco-patch-hints --patterns "${witnesses[@]}"
+        if [ -n "$hints" ] && [ "$round" -gt 1 ]; then
+            echo "eco_patch: the hints of $hints did not give a proved patch in the first round, so this patch"
+            echo "eco_patch: can differ from run to run and from the signed-off layout's (make eco-patch-hints renews them)"
+        elif [ -n "$hints" ]; then
+            echo "eco_patch: the hints of $hints gave the patch in the first round"
+        fi
         exit 0
     fi
     if [ $status -ne 1 ]; then

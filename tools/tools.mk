@@ -224,7 +224,8 @@ RELEASE_BUILD = build/flc
 ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/tb_resets.patch
 STAMP_INPUTS_eco_sources = $(ECO_PATCHES) scripts/eco_sources.py $(FLC_DESIGN) $(FLC_RTL) $(wildcard tb/*.sv models/*.sv tests/*.sv)
 STAMP_INPUTS_eco_synth = $(ECO_PATCHES) $(FLC_RTL) constraints/func.sdc tools/synth.tcl
-STAMP_INPUTS_eco_patch = tools/eco_patch.sh scripts/eco_cones.py
+ECO_PATCH_HINTS ?= eco/eco_patch_hints.json
+STAMP_INPUTS_eco_patch = tools/eco_patch.sh scripts/eco_cones.py scripts/eco_patch_hints.py $(ECO_PATCH_HINTS)
 STAMP_INPUTS_eco_layout = flow/eco_functional.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
 
 $(ECO_BUILD)/src/design.json: $(STAMP_DIR)/eco_sources.sha

@@ -242,8 +242,14 @@ $(ECO_BUILD)/resynth/flc.v: $(STAMP_DIR)/eco_synth.sha | $(ECO_BUILD)/src/design
 
 $(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/resynth/flc.v $(RELEASE_BUILD)/synth/flc.v $(RELEASE_BUILD)/10_final.odb $(STAMP_DIR)/eco_patch.sha
 	tools/eco_patch.sh $(RELEASE_BUILD)/synth/flc.v $(ECO_BUILD)/resynth/flc.v $(RELEASE_BUILD)/10_final.v $(ECO_BUILD)/patch \
-	    > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
-	@grep -E 'endpoints changed|cells to add|eco_patch' $(ECO_BUILD)/patch.log | tail -3
+	    $(ECO_PATCH_HINTS) > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
+	@grep -E 'endpoints changed|cells to add|eco_patch' $(ECO_BUILD)/patch.log | tail -4
+
+# The patterns of the last release 1.1 patch search become the hints that the next search starts from.
+# Renew them only with a layout that is then signed off, since they fix the patch and so the layout.
+.PHONY: eco-patch-hints
+eco-patch-hints: $(ECO_BUILD)/patch/patch.tcl
+	cp $(ECO_BUILD)/patch/hints.json $(ECO_PATCH_HINTS)
 
 $(ECO_BUILD)/11_eco.odb: $(ECO_BUILD)/patch/patch.tcl $(RELEASE_BUILD)/10_final.odb $(STAMP_DIR)/eco_layout.sha
 	FLC_RESULTS=$(abspath $(RELEASE_BUILD)) FLC_ECO_RESULTS=$(abspath $(ECO_BUILD)) $(LAYPNR) -exit flow/eco_functional.tcl \

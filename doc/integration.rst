@@ -395,3 +395,13 @@ output arcs none. There is no BIST view. The SRAM macros have typical-only
 timing views, so every timing figure and view that rests on them is an
 estimate.
 
+Each Liberty view is written in a timing session of its own with only its
+corner's libraries loaded (``flow/views.tcl``): with both corners loaded, the
+fast view took the slow corner's clock to output, which would hide hold
+misses at the top. Release 1.2's worst hold slack inside the block is thin,
++4.9 ps at FF in sign-off (run 13), and the sign-off command's closing notes
+(section asap7, at 20,000 cells and more) report hold inside a block 4 to
+6 ps worse in flat timing of a top than in the block alone. The boundary
+model holds no path inside the block, so a top should time the block flat,
+with ``flc.v`` and ``flc.spef``, at FF before it takes that margin as met.
+

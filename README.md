@@ -59,7 +59,23 @@ with `--release`: 27 checks passed, `record` among them (its figures within
 2% of run 07's), and `drc` and `lvs` could not run, because `make
 eco2-layout` builds release 1.0 only to its final database and not its GDS
 (`runs/signoff/run12_flc.txt`). After `make handoff` built the GDS, `--only drc,lvs` passed both; no whole
-`--release` run followed.
+`--release` run followed until run 14.
+
+Run 14 ran `make signoff` as one target in a fresh clone of commit 693fe45,
+with an empty build folder and `../shared` beside it, on the machine of run
+13 (`runs/14_make_signoff_three_releases.rst`). The patch searches of both
+ECOs now start from committed hints (`tools/README.rst`, section Committed
+hints), so the clone built the working copy's three layouts again, DEF for
+DEF byte for byte: release 1.0's and release 1.1's as built in run 12 and
+signed off, and release 1.2's of run 13. Release 1.0's sign-off figures equal
+run 10's to the last digit. All three sign-off runs passed with `--release`
+and `lock`: `SIGNOFF PASS flc` (29 passed), `SIGNOFF PASS flc-eco` (30) and
+`SIGNOFF PASS flc-eco2` (30), with setup/hold of +21.3/+12.4, +46.6/+10.8 and
++15.7/+4.9 ps; both frozen-exception checks, the shift workload's power and
+IR of all three layouts, and all 21 read-back checks of each release's views
+passed, as did every own check but one: release 1.2's floorplan check
+(utilization 57.6%, open). So the target exited non-zero, after 263 minutes
+(1,146 minutes of processor time; `runs/signoff/run14_make_signoff.txt`).
 SRAM timing and power rest on typical-only or run-time views of the kit's
 SRAMs, so those figures are estimates.
 
@@ -156,16 +172,21 @@ RTL (run 11).
 - Shift workload, same-bucket phase and views: `flc-eco2-shift` power and IR pass (12.4 mW, drop 0.80% VDD and 1.11% VSS); same-bucket phase 29.7 mW against 32.2 mW in the stress window; `make views-check` (release 1.2's views) passes all 21 read-back checks, each mode's SDC within 1.6 ps of sign-off.
 - Open (`signoff/pending`): utilization 57.6% (row release-1.2-utilization);
   the incremental route failed and every signal net was routed again (row
-  release-1.2-incremental-route). The patch search is not repeatable: two
-  builds of run 13 on the same inputs proved patches of 14,831 and 14,823
-  cells, so a build from a fresh clone can give another layout than the
-  one signed off. The stress window now holds the stripe bursts, but
-  completions wait longer in it (`cpl_valid` high in 67.7% of its cycles
-  against 24.8% before), as each burst's descriptor reads delay the notice
-  walks (design review G9).
-- Not run: `make signoff` from a fresh clone over all three releases, and so
-  its wall time; a whole `--release` run of release 1.0's rebuilt layout on
-  this machine (section Targets and results).
+  release-1.2-incremental-route). The stress window now holds the stripe
+  bursts, but completions wait longer in it (`cpl_valid` high in 67.7% of
+  its cycles against 24.8% before), as each burst's descriptor reads delay
+  the notice walks (design review G9). Hold inside the block is +4.9 ps at
+  FF, thin against the 4 to 6 ps that flat timing at a top has been seen to
+  lose (`doc/integration.rst`).
+- Repeatable builds: the patch searches of releases 1.1 and 1.2 start from
+  committed hints (`eco/eco_patch_hints.json`, `eco/eco2_patch_hints.json`),
+  because the proof's counterexamples change from run to run and two builds
+  of run 13 had proved patches of 14,831 and 14,823 cells. With them, run 14
+  built all three layouts in a fresh clone byte for byte as signed off.
+- `make signoff` from a fresh clone (run 14, commit 693fe45): all three
+  releases rebuilt and signed off with `--release`, every own check passing
+  but release 1.2's floorplan check, 263 minutes
+  (`runs/14_make_signoff_three_releases.rst`).
 
 ## Release 1.1
 
@@ -258,7 +279,8 @@ RTL change needs a reason from a report, a review or a failing test.
                      # eco2-signoff)
     make eco-layout  # release 1.1: the functional ECO of release 1.0 in build/eco
     make eco2-layout # release 1.2: the functional ECO of release 1.1 in build/eco2 (run 13);
-                     # make eco2-bench runs its bench
+                     # make eco2-bench runs its bench; both patch searches start from the
+                     # committed hints in eco/ (make eco-patch-hints, eco2-patch-hints renew them)
     make views       # hand-off views of release 1.2 in build/eco2/views (make views-check reads
                      # them back); make eco-views builds release 1.1's in build/eco/views and
                      # make layout-views release 1.0's in build/flc/views

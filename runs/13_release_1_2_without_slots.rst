@@ -116,7 +116,7 @@ layout than the one signed off here, as release 1.1's did in run 12.
      - 17,348, 12,506, 10, 485, 535
    * - nets rerouted, nets with other wires than in release 1.1
      - 82,026, 39,946
-     - 82,652, 41,182
+     - 82,653, 41,183
    * - shift stagger, SS and FF (own check)
      - 58.0 and 34.1 ps
      - 67.3 and 33.1 ps
@@ -237,7 +237,7 @@ What is open
 - Utilization 57.6% inside the frozen outline (``signoff/pending``,
   release-1.2-utilization).
 - The incremental route failed (75 gcell edges over) and the stage fell back
-  to the full route, so 41,182 nets have other wires than in release 1.1
+  to the full route, so 41,183 nets have other wires than in release 1.1
   (release-1.2-incremental-route).
 - The patch search is not repeatable, on one machine either (builds 13a and
   13b). A fresh clone can build another, equally proved, layout.

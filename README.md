@@ -158,7 +158,7 @@ RTL (run 11).
   leaf copies that the spreading had moved more than 10 um from their flops
   go back to them, and the layout is repaired twice. The stage's own figures:
   17,348 cells added, 12,506 removed, 10 renamed, 485 resized, 535 moved;
-  82,652 nets routed, 41,182 with other wires than in release 1.1; setup
+  82,653 nets routed, 41,183 with other wires than in release 1.1; setup
   +13.7 ps (capture, SS) and hold +6.2 ps (FF) after routing.
 - Sign-off: `signoff/flc_eco2.toml` (`flc-eco2`) with the locked limits,
   `files.synth` from the resynthesized copy, a `[frozen]` table against

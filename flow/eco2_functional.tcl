@@ -1100,6 +1100,47 @@ repair_after_spread
 estimate_parasitics -placement
 read_spef_except [changed_nets]
 report_modes repaired
+
+# Area recovery (a trial, off unless FLC_ECO2_AREA_RECOVERY is set)
+# Release 1.2's RTL takes 494 um2 more than release 1.1's in synthesis (its 786 new flops alone about
+# 290 um2 as scan twins), or a point of the frozen core, and release 1.1's layout holds 56.2% of it, so
+# the patch left 57.6% in run 13, over the floorplan's 56% with a point either way. Run 15 tried giving
+# slack back for area here: hold buffers whose hold slack without them stays ahead of a margin, repair
+# buffers with setup slack on both sides, then smaller sizes (flow/area_recovery.tcl), and slew, load
+# and setup repaired again on the estimate where a mode misses. FLC_ECO2_AREA_RECOVERY holds five
+# numbers: the hold margin (ps), the setup slack that a removed buffer leaves on both sides (ps), the
+# most loads of the driver's net after a removal, the setup slack that a smaller size keeps (ps), and
+# the rounds of each removal (a round takes one buffer of a chain or tree). A smaller size also keeps
+# its output's slew at 200 ps at most (the limit is 320 at SS). With 150 ps and no bound on the loads,
+# 2,724 buffers went in a try on release 1.2's routed database and the slow corner missed setup by
+# 1.15 ns; with 50 ps and 16 loads it missed by 146 ps. Run 15's settings "25 100 8 40 2" and
+# "20 60 8 25 3" left 57.1% of the core, still over the band, so the release is built without it.
+if {[info exists ::env(FLC_ECO2_AREA_RECOVERY)] && $::env(FLC_ECO2_AREA_RECOVERY) ne ""} {
+    lassign $::env(FLC_ECO2_AREA_RECOVERY) hold_buffer_keep buffer_spare recovery_max_loads resize_keep recovery_rounds
+    if {![string is integer -strict $recovery_rounds] || $recovery_rounds < 1} {
+        error "eco2: FLC_ECO2_AREA_RECOVERY is '$::env(FLC_ECO2_AREA_RECOVERY)', not five numbers"
+    }
+    set resize_slew 200
+    source $flow_dir/area_recovery.tcl
+    set area_before [area_recovery_cell_area]
+    for {set round 1} {$round <= $recovery_rounds} {incr round} {
+        remove_spare_hold_buffers hold* $hold_buffer_keep $recovery_max_loads
+    }
+    for {set round 1} {$round <= $recovery_rounds} {incr round} {
+        remove_spare_buffers {rebuffer* eco* load_slew*} $buffer_spare $hold_buffer_keep $recovery_max_loads
+    }
+    estimate_parasitics -placement
+    read_spef_except [changed_nets]
+    recover_area $resize_keep $resize_slew
+    estimate_parasitics -placement
+    read_spef_except [changed_nets]
+    repair_electrical
+    repair_setup
+    estimate_parasitics -placement
+    read_spef_except [changed_nets]
+    puts [format "eco2: area recovery: cell area %.1f um2 before, %.1f after" $area_before [area_recovery_cell_area]]
+    report_modes recovered
+}
 save_stage 11_eco2_placed
 
 # Routing

@@ -270,7 +270,7 @@ STAMP_INPUTS_eco2_sources = $(ECO2_PATCHES) scripts/eco_sources.py $(FLC_DESIGN)
 STAMP_INPUTS_eco2_synth = $(ECO_PATCHES) $(ECO2_RTL_PATCH) $(FLC_RTL) constraints/func.sdc tools/synth.tcl
 ECO2_PATCH_HINTS ?= eco/eco2_patch_hints.json
 STAMP_INPUTS_eco2_patch = tools/eco2_patch.sh scripts/eco2_cones.py scripts/eco_cones.py scripts/eco_patch_hints.py $(ECO2_PATCH_HINTS)
-STAMP_INPUTS_eco2_layout = flow/eco2_functional.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
+STAMP_INPUTS_eco2_layout = flow/eco2_functional.tcl flow/area_recovery.tcl $(FLC_MODE_SDC) $(FLC_FLOW)
 
 $(ECO2_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)

@@ -293,3 +293,11 @@ back to a full route of every signal net, which passed after the new cells
 were spread from the overflowed edges. Sign-off passes every check but the
 goals of runs of two and four (run 12, ``runs/12_release_1_2_layout.rst``),
 and the placed utilization rises to 57.6% inside the frozen outline.
+Synthesis alone puts release 1.2's RTL 494 um2, a point of the core, over
+release 1.1's, whose layout holds 56.2%, so the floorplan's band of 56% with a
+point either way is out of reach for the patch as it stands. Run 15 tried area
+recovery on the ECO's placement (hold and repair buffers with slack to spare
+removed, cells downsized): it reached 57.1% at most while setup held, and the
+route then overflowed, so release 1.2 is built without it
+(``runs/15_release_1_2_area_recovery.rst``). An RTL with fewer new flops (the
+send queue's 480 of the 786) is what could close it.

@@ -79,6 +79,16 @@ passed, as did every own check but one: release 1.2's floorplan check
 SRAM timing and power rest on typical-only or run-time views of the kit's
 SRAMs, so those figures are estimates.
 
+Run 15 tried to bring release 1.2 into the utilization band without changing
+its RTL (`runs/15_release_1_2_area_recovery.rst`). Synthesis gives release
+1.2's RTL 494 um2 more than release 1.1's, a point of the frozen core, so
+even a patch that cost no more than that would leave about 57.2%. Removing
+hold and repair buffers with slack to spare and downsizing cells on the
+ECO's placement (`flow/area_recovery.tcl`, off unless
+`FLC_ECO2_AREA_RECOVERY` is set) gave 57.1% at most with setup held, and both
+trials then stopped on an overflowed route. Release 1.2 is built without it,
+and the utilization stays open.
+
 | Target | Specification | Release 1.0 (run 08, commit 8ede64c) | Release 1.1 (run 09, commit d0ade3e) | Release 1.2 (run 13, layout at commit b16ee3c) | Status |
 |---|---|---|---|---|---|
 | Core clock | 900 MHz at SS, every mode | setup slack +21.3 ps (capture, SS), +35.0 ps in func | +19.4 ps (capture and func, SS) | +15.7 ps (capture, SS; func and bist +40.9), sign-off of run 13 | met in all three, estimate |
@@ -92,7 +102,7 @@ SRAMs, so those figures are estimates.
 | Across buckets, fills in consecutive slots | one event per two cycles | not measured | 2.125 to 2.188 when two to four keys fill together (bench, design review E7) | 2.000 for two, three and four keys of one set and 2, 4 and 16 keys of different sets from empty buckets (sign-off goals) | open in 1.0 and 1.1 (`signoff/pending`), met in 1.2 |
 | Stripes | at most one per 16 insertions | 501 stripes for 8,000 dirty events in the stress window (one per 16.0), counted by `make access-count` | 501 for 8,000 in its stress window (run 10, `make eco-reports`) | 496 stripes in its stress window, which now holds sixteen keys in plain round robin from empty buckets, sixteen descriptors back to back every 512 cycles; 528 for 8,679 insertions over the busy phase, checked by the bench (run 13) | met |
 | Runs of r events of one key in turn with another key | 2 + (r-1) cycles a run: 3, 4, 5 | 6, 6, 8 (same set), 4, 4, 6 (other set), release 1.2 bench | 4, 6, 6 and 4, 4, 6 | 3, 4, 5 and 3, 4, 5 (sign-off goals, run 13) | met in 1.2; open in 1.0 and 1.1 (`signoff/pending`) |
-| Utilization | 56% at RTL freeze | 55.6%, core 268.92 x 179.28 um | 56.2% placed (own check) | 57.6% placed (own check fails: 56% with 1% either way; run 13) | 1.0 and 1.1 met, 1.2 open (`signoff/pending`) |
+| Utilization | 56% at RTL freeze | 55.6%, core 268.92 x 179.28 um | 56.2% placed (own check) | 57.6% placed (own check fails: 56% with 1% either way; run 13); synthesis puts release 1.2's RTL a point over release 1.1's, and area recovery on its placement reached 57.1% and then overflowed the route (run 15, not used) | 1.0 and 1.1 met, 1.2 open (`signoff/pending`) |
 | Die area goal | at most 50,167 um2 | 50,167 um2 (273.24 x 183.60 um, 1.49:1) | 50,167 um2, outline frozen | 50,167 um2, outline frozen | met |
 | Size | about 50,000 placed instances | 65,879 synthesized cells, 76,154 placed cells; the 48 in-flight entries take 32,374 | 65,616 synthesized, 75,918 placed | 69,305 synthesized, 69,073 in sign-off's count (buffers and ties aside), 80,791 in the final netlist by the own SLVT check | over: entries at the minimum of 48 |
 | SLVT | at most 28% of cells | 0% | 0% | 0% | met (own check) |
@@ -170,7 +180,10 @@ RTL (run 11).
   BIST and the four-state check pass; the floorplan check fails on
   utilization (57.6% against 56% with 1% either way).
 - Shift workload, same-bucket phase and views: `flc-eco2-shift` power and IR pass (12.4 mW, drop 0.80% VDD and 1.11% VSS); same-bucket phase 29.7 mW against 32.2 mW in the stress window; `make views-check` (release 1.2's views) passes all 21 read-back checks, each mode's SDC within 1.6 ps of sign-off.
-- Open (`signoff/pending`): utilization 57.6% (row release-1.2-utilization);
+- Open (`signoff/pending`): utilization 57.6% (row release-1.2-utilization;
+  run 15 tried area recovery on the ECO's placement, which reached 57.1% at
+  most with setup held and then overflowed the route, so it is not used,
+  `runs/15_release_1_2_area_recovery.rst`);
   the incremental route failed and every signal net was routed again (row
   release-1.2-incremental-route). The stress window now holds the stripe
   bursts, but completions wait longer in it (`cpl_valid` high in 67.7% of

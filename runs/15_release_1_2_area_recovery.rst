@@ -135,6 +135,21 @@ in the cluster where run 13's incremental route overflowed
 ``eco2_run15_repair_route_congestion.png``, drawn from its placed DEF and
 congestion report as the stage's recipe draws them.
 
+The incremental route, tried again
+----------------------------------
+
+The stage gives up an incremental route at once when more than 50 gcell
+edges are over capacity, so run 13's 75 edges went straight to the full
+route (row release-1.2-incremental-route). A copy of the stage in a scratch
+folder with that bound at 100 (area recovery off) spread the new cells away
+from the overflowed edges and routed again: 75, 60, 18, 18, 6, 5, 5 and 4
+edges in its eight tries, so it stopped. The edges of its last try and of
+both area trials lie at x 133 to 138 um, y 26 to 44 um, along the west edge
+of the in-flight SRAM ``u_inflight.u_records_high`` (placed at x 137.8 um, y
+34.6 um), whose 264 pins there now feed the descriptor beats as well as the
+notice walk; the fourth edge of the last try is at x 100.3 um, y 43.9 um. The
+bound stays at 50.
+
 Decision
 --------
 

@@ -169,5 +169,8 @@ full route, in a scratch folder: ``11_eco2_placed.def`` and ``11_eco2.def``
 equal the working copy's (runs 13 and 14) byte for byte (md5 0e567c88 and
 ec5bbdbb); cells added 17,348, removed 12,506, resized 485, moved 535, setup
 +13.7 ps and hold +6.2 ps after routing, as in run 13. The stamp of release
-1.2's layout now covers ``flow/area_recovery.tcl``, so the working copy's next
-``make eco2-layout`` runs the stage again, to the same layout.
+1.2's layout now covers ``flow/area_recovery.tcl``. ``make eco2-layout`` in
+the working copy at commit 518a713 then ran release 1.1's stage and release
+1.2's again (the incremental route failed as before, the full route passed)
+and wrote the same final DEFs byte for byte: release 1.1's e976b590 and
+release 1.2's ec5bbdbb, as in run 14.

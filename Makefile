@@ -5,6 +5,20 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
+# Sources
+# rtl/ and tb/ hold release 1.0 as the specification's lock keeps it. The design that is built, simulated
+# and signed off is release 1.3, a copy of them with the patches of releases 1.1, 1.2 and 1.3 applied in
+# order. The copy is written again whenever the content of its inputs changes.
+PYTHON ?= python3
+RELEASE_PATCHES = eco/rtl.patch eco/tb.patch eco/tb_resets.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch
+RELEASE_SOURCES = build/src
+FLC_DESIGN = $(RELEASE_SOURCES)/design.json
+RELEASE_SOURCES_FAILED := $(shell mkdir -p build && $(PYTHON) scripts/eco_sources.py --unless-same --out $(RELEASE_SOURCES) \
+    $(addprefix --patch ,$(RELEASE_PATCHES)) > build/src.log 2>&1 || echo failed)
+ifneq ($(RELEASE_SOURCES_FAILED),)
+$(error the patched sources could not be written, see build/src.log)
+endif
+
 include tools/tools.mk
 
 SIGNOFF ?= signoff
@@ -28,15 +42,9 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make bench     testbench runs on the RTL"
 	@echo "make signoff   every stage from a clean checkout to GDS, then the whole sign-off and the own checks"
-	@echo "make views     hand-off views of release 1.2 (the last layout) in build/eco2/views; make views-check reads them back"
-	@echo "make eco-views  the same for release 1.1 in build/eco/views; make eco-views-check"
-	@echo "make layout-views  the same for the layout of FLC_BUILD (release 1.0: build/flc/views)"
-	@echo "make eco-layout  release 1.1: the functional ECO of release 1.0 in build/eco"
-	@echo "make eco-signoff  its sign-off, own checks and views (after make signoff)"
-	@echo "make same-bucket, make eco-same-bucket  power over the same-bucket phase of release 1.0 and 1.1"
-	@echo "make eco2-layout  release 1.2: the functional ECO of release 1.1 in build/eco2"
-	@echo "make eco2-signoff  its sign-off, own checks and views (after make eco-signoff)"
-	@echo "make eco2-same-bucket, make eco2-reports  release 1.2's same-bucket power, and its reports in build/reports-eco2"
+	@echo "make views     hand-off views in build/flc/views; make views-check reads them back"
+	@echo "make same-bucket  power over the same-bucket phase of the workload run"
+	@echo "make reports   pictures, SRAM clock arrivals, drop maps and cells by unit in build/reports"
 
 # Content stamps
 # A stamp holds the hash of a stage's source files and is rewritten only when
@@ -47,9 +55,8 @@ $(STAMP_DIR)/%.sha: FORCE
 	@sha256sum $(STAMP_INPUTS_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-# CI: bench and mutants on the RTL, the flow through global placement with its checks, and the benches of
-# releases 1.1 and 1.2 on their patched copies of the sources
-ci: ci-function ci-flow eco-bench eco2-bench
+# CI: bench and mutants on the RTL, and the flow through global placement with its checks
+ci: ci-function ci-flow
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -102,13 +109,13 @@ own-chains:
 own-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLC_BUILD)/scan_chains.txt \
 	    $(addprefix --model ,$(wildcard models/*.sv)) --workdir $(OWN)/scan_shift 2>&1 | tee $(OWN)/scan_shift.log
-XCHECK_DESIGN ?= design.json
+XCHECK_DESIGN ?= $(FLC_DESIGN)
 own-xcheck-rtl:
 	$(PYTHON) scripts/xcheck.py --design $(XCHECK_DESIGN) --workdir $(OWN)/xcheck_rtl 2>&1 | tee $(OWN)/xcheck_rtl.log
 own-xcheck-netlist:
 	$(PYTHON) scripts/xcheck.py --netlist $(FINAL_NETLIST) --workdir $(OWN)/xcheck_netlist 2>&1 | tee $(OWN)/xcheck_netlist.log
 own-bist:
-	$(PYTHON) scripts/netlist_bist.py $(FINAL_NETLIST) 2>&1 | tee $(OWN)/bist.log
+	$(PYTHON) scripts/netlist_bist.py $(FINAL_NETLIST) --design $(FLC_DESIGN) 2>&1 | tee $(OWN)/bist.log
 own-hold-buffers:
 	$(PYTHON) scripts/check_targets.py hold_buffers --def $(FLC_BUILD)/10_final.def $(addprefix --lef ,$(KIT_LEF)) 2>&1 | tee $(OWN)/hold_buffers.log
 own-slvt:
@@ -132,7 +139,7 @@ LAYOUT_REPORTS ?= build/reports
 POWER_RUN ?= build/signoff/flc
 SHIFT_RUN ?= build/signoff/flc-shift
 CONGESTION_REPORT ?= $(FLC_BUILD)/7_global_route.congestion.rpt
-BENCH_DESIGN ?= design.json
+BENCH_DESIGN ?= $(FLC_DESIGN)
 KIT_LIBERTY_FF = $(subst _SS_,_FF_,$(KIT_LIBERTY_SS))
 .PHONY: reports pictures sram-clocks ir-maps unit-cells access-count
 reports: pictures sram-clocks ir-maps unit-cells access-count
@@ -177,9 +184,8 @@ access-count: | $(LAYOUT_REPORTS)
 unit-cells: | $(LAYOUT_REPORTS)
 	$(PYTHON) scripts/unit_cells.py $(FINAL_NETLIST) | tee $(LAYOUT_REPORTS)/unit_cells.txt
 
-# Whole sign-off from a clean build: every stage to GDS, the command on both workloads, and the own checks,
-# for release 1.0 and then for its functional ECOs, releases 1.1 and 1.2, one after the other.
-# Every part runs, and the target fails at the end if any part failed.
+# Whole sign-off from a clean build: every stage to GDS, the command on both workloads, the own checks,
+# the views' read-back and the reports. Every part runs, and the target fails at the end if any part failed.
 signoff: handoff $(POWER_LIB)/fakeram_256x128.lib
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/flc || status=1; \
@@ -187,32 +193,19 @@ signoff: handoff $(POWER_LIB)/fakeram_256x128.lib
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) layout-views-check || status=1; \
 	$(MAKE) -k reports || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
 
 # Power over the same-bucket phase of the workload run (one event a cycle into one bucket), recorded beside
 # the stress window that sign-off judges; outside make signoff
-.PHONY: same-bucket eco-same-bucket
+.PHONY: same-bucket
 same-bucket: handoff $(POWER_LIB)/fakeram_256x128.lib
 	$(SIGNOFF) run signoff/flc_same_bucket.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/flc-same-bucket
-eco-same-bucket: eco-layout $(POWER_LIB)/fakeram_256x128.lib
-	$(SIGNOFF) run signoff/flc_eco_same_bucket.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/flc-eco-same-bucket
 
-# Hand-off views of a layout in $(FLC_BUILD)/views, and their read-back against a sign-off run of the same layout.
-# make views and views-check serve release 1.2, the last layout (run 12), eco-views and eco-views-check
-# release 1.1, and layout-views the layout of FLC_BUILD.
-.PHONY: views views-check eco-views eco-views-check eco2-views eco2-views-check layout-views layout-views-check pin-order
-views: eco2-views
-views-check: eco2-views-check
-eco-views: eco-layout
-	$(ECO_MAKE) layout-views
-eco-views-check: eco-layout
-	$(ECO_MAKE) layout-views-check
-eco2-views: eco2-layout
-	$(ECO2_MAKE) layout-views
-eco2-views-check: eco2-layout
-	$(ECO2_MAKE) layout-views-check
+# Hand-off views of the layout of FLC_BUILD in $(FLC_BUILD)/views, and their read-back against the sign-off
+# run of the same layout
+.PHONY: views views-check layout-views layout-views-check pin-order
+views: layout-views
+views-check: layout-views-check
 
 STA ?= sta
 VIEWS_SIGNOFF ?= build/signoff/flc/report.json
@@ -245,103 +238,3 @@ pin-order: $(FLC_BUILD)/1_floorplan.odb
 	    { echo "# Pin order of the $$edge edge, generated by flow/floorplan.tcl and copied by make pin-order"; \
 	      cat $(FLC_BUILD)/pins_$$edge.txt; } > doc/pin_order/$$edge.txt; \
 	done
-
-# Release 1.1, the functional ECO of release 1.0
-# The ECO's final database, views and own checks reuse the release recipes with the ECO's build folder.
-ECO_MAKE = $(MAKE) FLC_BUILD=$(ECO_BUILD) STAMP_DIR=$(STAMP_DIR) FLC_FINAL_FROM=11_eco OWN=build/own-eco FLOORPLAN_STAGE=11_eco_placed XCHECK_DESIGN=$(ECO_BUILD)/src/design.json \
-    LAYOUT_REPORTS=build/reports-eco VIEWS_SIGNOFF=build/signoff/flc-eco/report.json \
-    POWER_RUN=build/signoff/flc-eco SHIFT_RUN=build/signoff/flc-eco-shift \
-    CONGESTION_REPORT=$(ECO_BUILD)/11_eco.congestion.rpt BENCH_DESIGN=$(ECO_BUILD)/src/design.json
-.PHONY: eco-layout eco-sources eco-bench eco-signoff eco-reports
-eco-sources: $(ECO_BUILD)/src/design.json
-
-# The patched bench on the patched RTL
-eco-bench: $(ECO_BUILD)/src/design.json
-	$(SIGNOFF) run signoff/flc_eco.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/eco-bench
-
-# The [frozen] exceptions from both layouts, written into signoff/flc_eco_frozen.toml after a change of the ECO
-.PHONY: eco-frozen-except
-eco-frozen-except: eco-layout
-	$(PYTHON) scripts/eco_frozen_except.py --start $(RELEASE_BUILD)/10_final.def --final $(ECO_BUILD)/10_final.def \
-	    --out signoff/flc_eco_frozen.toml
-
-$(ECO_BUILD)/scan_chains.txt: $(RELEASE_BUILD)/10_final.odb
-	@mkdir -p $(@D)
-	cp $(RELEASE_BUILD)/scan_chains.txt $@
-
-eco-layout: $(ECO_BUILD)/11_eco.odb $(ECO_BUILD)/scan_chains.txt
-	$(ECO_MAKE) handoff
-
-# Reports and pictures of the ECO layout in build/reports-eco (after make eco-signoff, whose runs the drop maps read)
-eco-reports: eco-layout
-	$(ECO_MAKE) -k reports
-
-eco-signoff: eco-layout $(POWER_LIB)/fakeram_256x128.lib
-	status=0; \
-	$(PYTHON) scripts/eco_frozen_except.py --start $(RELEASE_BUILD)/10_final.def --final $(ECO_BUILD)/10_final.def \
-	    --out signoff/flc_eco_frozen.toml --check || status=1; \
-	$(SIGNOFF) run signoff/flc_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/flc-eco || status=1; \
-	$(SIGNOFF) run signoff/flc_eco_shift.toml -j $(SIGNOFF_JOBS) --only power,ir --out build/signoff/flc-eco-shift || status=1; \
-	$(ECO_MAKE) -k own-checks || status=1; \
-	$(ECO_MAKE) layout-views-check || status=1; \
-	exit $$status
-
-# Release 1.2, the functional ECO of release 1.1
-# Its final database, views and own checks reuse the release recipes with its own build folder, and its
-# sign-off runs, own checks and reports go to folders of their own (ECO2_SIGNOFF, ECO2_OWN, ECO2_REPORTS).
-ECO2_SIGNOFF ?= build/signoff
-ECO2_OWN ?= build/own-eco2
-ECO2_REPORTS ?= build/reports-eco2
-ECO2_MAKE = $(MAKE) FLC_BUILD=$(ECO2_BUILD) STAMP_DIR=$(STAMP_DIR) FLC_FINAL_FROM=11_eco2 OWN=$(ECO2_OWN) \
-    FLOORPLAN_STAGE=11_eco2_placed XCHECK_DESIGN=$(ECO2_BUILD)/src/design.json LAYOUT_REPORTS=$(ECO2_REPORTS) \
-    VIEWS_SIGNOFF=$(ECO2_SIGNOFF)/flc-eco2/report.json POWER_RUN=$(ECO2_SIGNOFF)/flc-eco2 \
-    SHIFT_RUN=$(ECO2_SIGNOFF)/flc-eco2-shift CONGESTION_REPORT=$(ECO2_CONGESTION_REPORT) \
-    BENCH_DESIGN=$(ECO2_BUILD)/src/design.json
-ECO2_SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_JOBS) -D eco2=$(ECO2_BUILD)
-.PHONY: eco-database eco2-sources eco2-bench eco2-layout eco2-signoff eco2-frozen-except eco2-same-bucket eco2-reports
-eco2-sources: $(ECO2_BUILD)/src/design.json
-
-# The patched bench on the patched RTL
-eco2-bench: $(ECO2_BUILD)/src/design.json
-	$(ECO2_SIGNOFF_RUN) signoff/flc_eco2.toml --only design,bench --out $(ECO2_SIGNOFF)/eco2-bench
-
-# Release 1.1's final database, which the stage starts from, without the rest of its hand-off
-eco-database: $(ECO_BUILD)/11_eco.odb $(ECO_BUILD)/scan_chains.txt
-	$(ECO_MAKE) $(ECO_BUILD)/10_final.odb
-
-# The stage starts its repair from release 1.1's sign-off parasitics. Where that run is missing, sign-off's
-# parasitics check alone writes them into its folder, which the whole run replaces later.
-$(ECO2_START_SPEF)/SS.spef $(ECO2_START_SPEF)/FF.spef &: $(POWER_LIB)/fakeram_256x128.lib
-	$(MAKE) eco-layout
-	$(SIGNOFF) run signoff/flc_eco.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(patsubst %/,%,$(dir $(ECO2_START_SPEF)))
-
-eco2-layout: eco-database $(ECO2_START_SPEF)/SS.spef $(ECO2_START_SPEF)/FF.spef
-	$(MAKE) $(ECO2_BUILD)/11_eco2.odb
-	$(ECO2_MAKE) handoff
-
-# The [frozen] exceptions from both layouts, written into signoff/flc_eco2_frozen.toml after a change of the ECO
-ECO2_FROZEN = $(PYTHON) scripts/eco_frozen_except.py --start $(ECO_BUILD)/10_final.def --final $(ECO2_BUILD)/10_final.def \
-    --out signoff/flc_eco2_frozen.toml --releases 1.1 1.2
-eco2-frozen-except: eco2-layout
-	$(ECO2_FROZEN)
-
-eco2-same-bucket: eco2-layout $(POWER_LIB)/fakeram_256x128.lib
-	$(ECO2_SIGNOFF_RUN) signoff/flc_eco2_same_bucket.toml --only power --out $(ECO2_SIGNOFF)/flc-eco2-same-bucket
-
-# Own checks of release 1.2's layout and netlist, also part of make eco2-signoff
-.PHONY: eco2-own-checks
-eco2-own-checks: eco2-layout
-	$(ECO2_MAKE) -k own-checks
-
-# Reports and pictures of release 1.2 (after make eco2-signoff, whose runs the drop maps read)
-eco2-reports: eco2-layout
-	$(ECO2_MAKE) -k reports
-
-eco2-signoff: eco2-layout $(POWER_LIB)/fakeram_256x128.lib
-	status=0; \
-	$(ECO2_FROZEN) --check || status=1; \
-	$(ECO2_SIGNOFF_RUN) signoff/flc_eco2.toml --release --out $(ECO2_SIGNOFF)/flc-eco2 || status=1; \
-	$(ECO2_SIGNOFF_RUN) signoff/flc_eco2_shift.toml --only power,ir --out $(ECO2_SIGNOFF)/flc-eco2-shift || status=1; \
-	$(ECO2_MAKE) -k own-checks || status=1; \
-	$(ECO2_MAKE) layout-views-check || status=1; \
-	exit $$status

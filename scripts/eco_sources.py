@@ -10,8 +10,12 @@ The sources of the release stay as they are.
 
 Patches apply in the order given, so a later one may find its hunks moved
 (an offset), but never changed (no fuzz). patch's own output is printed.
+With --unless-same the copy is left as it is when the content of its inputs
+(the design file, the copied folders and the patches) has not changed since
+it was written, so that it can be called each time make reads the Makefile.
 """
 import argparse
+import hashlib
 import json
 import os
 import shutil
@@ -29,9 +33,23 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--patch", action="append", default=[])
     parser.add_argument("--copy", action="append", default=["rtl", "tb", "models", "tests"])
+    parser.add_argument("--unless-same", action="store_true")
     arguments = parser.parse_args()
 
     out = arguments.out
+    digest = hashlib.sha256()
+    inputs = [arguments.design] + arguments.patch
+    for folder in arguments.copy:
+        for root, folders, files in os.walk(folder):
+            folders.sort()
+            inputs += [os.path.join(root, name) for name in sorted(files)]
+    for path in inputs:
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+        digest.update(path.encode() + b"\0" + open(path, "rb").read() + b"\0")
+    stamp = os.path.join(out, "inputs.sha256")
+    if arguments.unless_same and os.path.isfile(stamp) and open(stamp).read().strip() == digest.hexdigest():
+        return
     if os.path.exists(out):
         shutil.rmtree(out)
     os.makedirs(out)
@@ -71,6 +89,8 @@ def main():
     with open(os.path.join(out, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
+    with open(stamp, "w") as handle:
+        handle.write(digest.hexdigest() + "\n")
     print(f"eco_sources: wrote {os.path.join(out, 'design.json')}")
 
 

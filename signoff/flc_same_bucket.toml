@@ -1,9 +1,9 @@
-# Release 1.0's power and IR over the same-bucket phase of the workload run, where the insert network and the
-# intake take one event a cycle. The phase runs from 96.7 to 1236.5 ns in the workload run (the patched
-# bench prints them as same_bucket_start_ns and same_bucket_end_ns, and the phase is the same in both).
+# Power over the same-bucket phase of the workload run, where the insert network, the intake and the notice
+# port take one event a cycle
 include = ["signoff/flc.limits.toml", "signoff/flc_power.toml", "signoff/flc_common.toml"]
 name = "flc-same-bucket"
-design = "design.json"
+# The patched copy of the sources that the Makefile writes (release 1.3)
+design = "build/src/design.json"
 
 [files]
 synth = "build/flc/synth/flc.v"
@@ -12,5 +12,5 @@ gds = "build/flc/10_final.gds"
 
 [power]
 mode = "func"
-from_ns = 96.7
-to_ns = 1236.5
+from_ns = "same_bucket_start_ns"
+to_ns = "same_bucket_end_ns"

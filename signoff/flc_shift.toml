@@ -2,8 +2,8 @@
 include = ["signoff/flc.limits.toml", "signoff/flc_power.toml", "signoff/flc_common.toml"]
 name = "flc-shift"
 
-# Release 1.0
-design = "design.json"
+# The patched copy of the sources that the Makefile writes (release 1.3)
+design = "build/src/design.json"
 
 [files]
 synth = "build/flc/synth/flc.v"

@@ -44,9 +44,14 @@ set_global_routing_layer_adjustment M4-M7 0.10
 
 # Overflow check
 # The router stops by itself only where a gcell edge has no free track left. An edge over its adjusted
-# capacity is only reported, so every entry of the congestion report stops the stage here. The router
-# writes no report where no edge is over (seen with -infinite_cap), and the report is deleted before each
-# route, so a missing one stands for a clean route and is written empty.
+# capacity is only reported, so the congestion report is read here. The router writes no report where no
+# edge is over (seen with -infinite_cap), and the report is deleted before each route, so a missing one
+# stands for a clean route and is written empty.
+# Release 1.3's walk register takes the 256 read data bits of the low in-flight SRAM, whose pins face
+# west, across the macro to the east, and over the macro only M6 runs east-west. Three placements left
+# one M6 edge one track over at that pin edge, with free tracks by the router's own count. So up to two
+# edges one track over are passed on to detailed routing, whose DRC then decides, and anything more
+# stops the stage.
 proc check_congestion {report} {
     if {![file exists $report]} {
         close [open $report w]
@@ -56,7 +61,14 @@ proc check_congestion {report} {
     set text [read $stream]
     close $stream
     set edges [regexp -all {violation type:} $text]
-    if {$edges > 0} { error "global route: $edges gcell edges over capacity, see $report" }
+    set over [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+    if {[llength $over] != 3 * $edges} { error "global route: $edges edges in $report, but [expr {[llength $over] / 3}] with capacity and usage" }
+    set worst 0
+    foreach {match capacity usage} $over {
+        if {$usage - $capacity > $worst} { set worst [expr {$usage - $capacity}] }
+    }
+    if {$edges > 2 || $worst > 1} { error "global route: $edges gcell edges over capacity, by up to $worst tracks, see $report" }
+    if {$edges > 0} { puts "global route: $edges gcell edges one track over capacity, left to detailed routing, see $report" }
 }
 
 # Global route

@@ -87,6 +87,8 @@ set cut_pitch_m8_m9 0.114
 set place_threads 8
 set place_density 0.70
 set cell_padding 0
+set inflight_pin_strip 5.0
+set inflight_pin_strip_density 50
 set setup_margin 0
 # Setup is repaired in every mode that runs on the core clock. Capture moves the APB flops onto the
 # core clock, so its APB paths are only seen there.

@@ -10,7 +10,7 @@ SHELL := /bin/bash
 # and signed off is release 1.3, a copy of them with the patches of releases 1.1, 1.2 and 1.3 applied in
 # order. The copy is written again whenever the content of its inputs changes.
 PYTHON ?= python3
-RELEASE_PATCHES = eco/rtl.patch eco/tb.patch eco/tb_resets.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch
+RELEASE_PATCHES = eco/rtl.patch eco/tb.patch eco/tb_resets.patch eco/rtl2.patch eco/tb2.patch eco/rtl3.patch eco/tb3.patch
 RELEASE_SOURCES = build/src
 FLC_DESIGN = $(RELEASE_SOURCES)/design.json
 RELEASE_SOURCES_FAILED := $(shell mkdir -p build && $(PYTHON) scripts/eco_sources.py --unless-same --out $(RELEASE_SOURCES) \

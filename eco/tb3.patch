@@ -1,0 +1,379 @@
+--- a/tb/flc_tb.sv
++++ b/tb/flc_tb.sv
+@@ -271,6 +271,7 @@
+   int cpl_stale_percent = 0;
+   bit cpl_hold = 0;
+   bit cpl_auto = 1;
++  bit cpl_in_order = 0;
+   bit [31:0] cpl_direct[$];
+   bit [31:0] cpl_queue[$];
+   longint cpl_due[$];
+@@ -298,7 +299,7 @@
+       int pick;
+       pick = -1;
+       for (int i = 0; i < cpl_queue.size(); i++) begin
+-        if (cpl_due[i] <= cycle && (pick < 0 || chance(30)))
++        if (cpl_due[i] <= cycle && (pick < 0 || (!cpl_in_order && chance(30))))
+           pick = i;
+       end
+       if (pick >= 0) begin
+@@ -388,6 +389,7 @@
+   longint measure_first = 0;
+   longint measure_last = 0;
+   longint measure_count = 0;
++  longint measure_cycles[$];
+ 
+   function automatic void judge_unknown(string name, logic value);
+     if ($isunknown(value))
+@@ -484,6 +486,7 @@
+             measure_first = cycle;
+           measure_last = cycle;
+           measure_count++;
++          measure_cycles.push_back(cycle);
+         end
+       end
+ 
+@@ -1142,6 +1145,7 @@
+       @(negedge core_clk);
+     measuring = 1;
+     measure_count = 0;
++    measure_cycles.delete();
+     wait_events_taken();
+     measuring = 0;
+     cycles = measure_last - measure_first;
+@@ -1183,10 +1187,11 @@
+   // Runs of one key in turn with another key, of its own set or of another
+   // set. The other key gets a head start of half a bucket, so the two fill
+   // 16 events apart and neither fill waits for the descriptor ahead of it.
+-  // The window starts at the first event of a run and spans whole runs and
+-  // whole fill periods of both keys.
+-  localparam int RUN_SKIP = 48;
+-  localparam int RUN_EVENTS = 384;
++  // The window is the second half of the stream. It starts at the first
++  // event of a run, and each of its halves spans whole runs and whole fill
++  // periods of both keys (96 events for runs of 3).
++  localparam int RUN_SKIP = 12288;
++  localparam int RUN_EVENTS = 12288;
+   localparam int RUN_HEAD_START = 8;
+ 
+   function automatic bit [15:0] run_key(bit same_set, int index);
+@@ -1196,11 +1201,12 @@
+   // Sends a run of events of distinct pages to each key in turn, after a
+   // lead-in to the last key, and measures from the acceptance after the
+   // skipped ones over the given number of intervals. Returns the cycles of
+-  // the window, and the descriptors and insertions from the lead-in until
+-  // the pipeline is empty. An insertion is an accepted dirty event that is
+-  // not absorbed as a repeat.
++  // the window and of its first half, and the descriptors and insertions
++  // from the lead-in until the pipeline is empty. An insertion is an
++  // accepted dirty event that is not absorbed as a repeat.
+   task automatic measure_turns(string name, bit [15:0] keys[$], int run, int lead_in, int skip, int intervals,
+-                               output longint cycles, output int stripes, output longint insertions);
++                               output longint cycles, output longint half_cycles, output int stripes,
++                               output longint insertions);
+     int sent[$];
+     int first_descriptor;
+     int last;
+@@ -1228,11 +1234,15 @@
+       @(negedge core_clk);
+     measuring = 1;
+     measure_count = 0;
+-    wait_events_taken();
++    measure_cycles.delete();
++    wait_events_taken(4 * intervals + 20000);
+     measuring = 0;
+     cycles = measure_last - measure_first;
++    half_cycles = 0;
+     if (measure_count != intervals + 1)
+       fail($sformatf("%s measured %0d events", name, measure_count));
++    else
++      half_cycles = measure_cycles[intervals / 2] - measure_first;
+ 
+     // Stripes against insertions. The intake holds at most 16 events, and a
+     // pipeline that holds keys of one set takes about 4 cycles an event, so
+@@ -1248,6 +1258,40 @@
+       fail($sformatf("%s: %0d stripes for %0d insertions, more than one per 16", name, stripes, insertions));
+   endtask
+ 
++  // Same bucket: event i is a dirty event of one key with page i mod 1024,
++  // so each bucket fills with 16 pages and every in-flight entry is reused
++  // many times. Every completion is offered from the cycle after the last
++  // beat of its descriptor, in descriptor order, and held until taken. The
++  // rate is that of the second half, from the acceptance of event 12000.
++  localparam int SAME_EVENTS = 24000;
++  localparam bit [15:0] SAME_KEY = 16'h3A5C;
++
++  task automatic measure_same_bucket(output real rate);
++    int first;
++    set_profile(0, 100, 100, 0, 0, 0, 0);
++    cpl_in_order = 1;
++    measuring = 1;
++    measure_count = 0;
++    measure_cycles.delete();
++    for (int i = 0; i < SAME_EVENTS; i++)
++      dirty_queue.push_back({16'h0, SAME_KEY, 10'(i % 1024), 22'(random32())});
++    wait_events_taken(4 * SAME_EVENTS);
++    measuring = 0;
++    rate = 0.0;
++    if (measure_count != SAME_EVENTS) begin
++      fail($sformatf("same-bucket stream took %0d of %0d events", measure_count, SAME_EVENTS));
++      return;
++    end
++
++    first = SAME_EVENTS / 2;
++    rate = real'(measure_last - measure_cycles[first]) / real'(SAME_EVENTS - 1 - first);
++    $display("workload: same bucket, events %0d to %0d accepted in cycles %0d to %0d", first, SAME_EVENTS - 1,
++             measure_cycles[first], measure_last);
++    if (measure_last - measure_cycles[first] > SAME_EVENTS - 1 - first)
++      fail($sformatf("same bucket: %0.3f cycles per event over events %0d to %0d, above 1", rate, first,
++                     SAME_EVENTS - 1));
++  endtask
++
+   // Workload
+   task automatic test_workload();
+     longint events_before;
+@@ -1259,6 +1303,7 @@
+     real cross_rate;
+     real rate;
+     longint cycles;
++    longint half_cycles;
+     longint count;
+     bit [15:0] keys[$];
+     int periods;
+@@ -1268,23 +1313,17 @@
+     string name;
+     start();
+ 
+-    // Same bucket
++    // Same bucket, with ageing off
++    set_ctrl(0, 0);
+     $display("FIGURE same_bucket_start_ns %0.1f", $realtime);
+-    measuring = 1;
+-    measure_count = 0;
+-    for (int group = 0; group < 64; group++)
+-      fill_stripe(16'h3A5C, group * 16);
+-    wait_events_taken();
+-    measuring = 0;
++    measure_same_bucket(same_rate);
+     $display("FIGURE same_bucket_end_ns %0.1f", $realtime);
+-    same_rate = real'(measure_last - measure_first) / real'(measure_count - 1);
+     $display("FIGURE same_bucket_cycles_per_event %0.3f", same_rate);
+-    if (measure_count != 1024)
+-      fail($sformatf("same-bucket measure took %0d events", measure_count));
++    set_profile(0, 100, 100, 8, 24, 0, 0);
++    cpl_in_order = 0;
+ 
+     // Across buckets: sign-off judges the worst pattern, and each must take
+     // one event per two cycles
+-    set_ctrl(0, 0);
+     cross_rate = 0.0;
+     for (int pattern = 0; pattern < CROSS_PATTERNS; pattern++) begin
+       measure_cross(pattern, cycles, count);
+@@ -1307,7 +1346,7 @@
+       if (periods < BURST_PERIODS)
+         periods = BURST_PERIODS;
+       count = 16 * keys.size() * periods;
+-      measure_turns(burst_name(pattern), keys, 1, 0, CROSS_SKIP, count, cycles, stripes, insertions);
++      measure_turns(burst_name(pattern), keys, 1, 0, CROSS_SKIP, count, cycles, half_cycles, stripes, insertions);
+       rate = real'(cycles) / real'(count);
+       $display("FIGURE cross_bucket_%s_cycles_per_event %0.3f", burst_name(pattern), rate);
+       if (cycles > 2 * count)
+@@ -1323,7 +1362,10 @@
+     // the open bucket take r + 1 cycles. Sign-off judges these rates as
+     // goals, and a miss does not fail the run, because a failing workload run
+     // gives sign-off none of its figures, the power window included. The
+-    // across-bucket rates and the stripe count still fail here.
++    // across-bucket rates and the stripe count still fail here. Each
++    // completion is offered from the cycle after its last beat.
++    set_profile(0, 100, 100, 0, 0, 0, 0);
++    cpl_in_order = 1;
+     for (int run = 2; run <= 4; run++) begin
+       for (int same_set = 1; same_set >= 0; same_set--) begin
+         if (same_set)
+@@ -1332,14 +1374,23 @@
+           name = $sformatf("run_%0d_other_set", run);
+         keys = '{run_key(same_set, 0), run_key(same_set, 1)};
+         runs = RUN_EVENTS / run;
+-        measure_turns(name, keys, run, RUN_HEAD_START, RUN_SKIP, RUN_EVENTS, cycles, stripes, insertions);
++        measure_turns(name, keys, run, RUN_HEAD_START, RUN_SKIP, RUN_EVENTS, cycles, half_cycles, stripes,
++                      insertions);
+         rate = real'(cycles) / real'(runs);
+         $display("FIGURE %s_cycles_per_run %0.3f", name, rate);
++
++        // Settled when both quarters of the window give the same rate
++        $display("workload: %s takes %0.3f and %0.3f cycles per run over the last two quarters", name,
++                 real'(half_cycles) / real'(runs / 2), real'(cycles - half_cycles) / real'(runs / 2));
++        if (half_cycles != cycles - half_cycles)
++          $display("workload: %s has not settled", name);
+         if (cycles > (run + 1) * runs)
+           $display("workload: %s takes %0.3f cycles per run, above %0d", name, rate, run + 1);
+         flush_and_wait();
+       end
+     end
++    set_profile(0, 100, 100, 8, 24, 0, 0);
++    cpl_in_order = 0;
+     set_ctrl(1, 0);
+ 
+     // Busy phase for power: ramp, stress window, then the queued events
+@@ -1963,16 +2014,18 @@
+     return $sformatf("%0d events of other sets", separation - 1);
+   endfunction
+ 
+-  // Until the events are taken, 24 cycles have passed and no descriptor has
+-  // been offered for 12 cycles, so that the pipeline is empty and every
+-  // bucket that the events issued has left
++  // Until the events are taken, 32 cycles have passed and for 12 cycles no
++  // descriptor has been offered and no notice has been due, so that the
++  // pipeline is empty and every bucket that the events issued has left. A
++  // bucket may wait for the entry that the last notice of a completion let
++  // go just before the call frees, so the window also waits for notices.
+   task automatic meet_quiet();
+     int idle;
+     wait_events_taken();
+     idle = 0;
+-    for (int waited = 0; (waited < 24 || idle < 12) && waited < 2000; waited++) begin
++    for (int waited = 0; (waited < 32 || idle < 12) && waited < 2000; waited++) begin
+       @(negedge core_clk);
+-      idle = desc_valid ? 0 : idle + 1;
++      idle = desc_valid || model.notices_pending() ? 0 : idle + 1;
+     end
+   endtask
+ 
+@@ -4788,6 +4841,56 @@
+     end
+   endtask
+ 
++  // Repeats of completions that were accepted and whose stripes have not
++  // been released, one while its stripe is the walk and one while it waits
++  // as the next walk. Notices are held at first, so the first walk cannot
++  // end before its repeat arrives. Both repeats must be dropped, and the
++  // stripes answered in the order their completions were accepted.
++  task automatic replay_repeat_claimed();
++    bit [7:0] tags[3];
++    int first;
++    int marker;
++    longint dropped;
++    $display("replay: repeats of completions being answered");
++    set_profile(0, 100, 100, 8, 24, 0, 0);
++    drain();
++    cpl_auto = 0;
++    first = descriptor_log.size();
++    foreach (tags[i])
++      fill_stripe(16'h1B00 + 16'(i), 0);
++    wait_descriptors(first + 3);
++    foreach (tags[i])
++      tags[i] = descriptor_log[first + i].tag;
++
++    marker = notice_log.size();
++    dropped = model.cpl_dropped;
++    notice_manual = 1;
++    notice_ready = 0;
++    @(negedge core_clk);
++    foreach (tags[i]) begin
++      cpl_direct.push_back({23'h0, 1'b0, tags[i]});
++      if (i < 2)
++        cpl_direct.push_back({23'h0, 1'b0, tags[i]});
++    end
++    wait_cycles(40);
++    notice_manual = 0;
++    wait_completions_taken();
++    wait_notices(marker, 48, 500);
++    for (int i = 0; i < 48 && marker + i < notice_log.size(); i++) begin
++      if (notice_log[marker + i][58:51] != tags[i / 16]) begin
++        fail($sformatf("notice %0d after the completions carries tag %02h, expected %02h", i,
++                       notice_log[marker + i][58:51], tags[i / 16]));
++        break;
++      end
++    end
++    apb_expect(ADDR_CPL_DROPPED, model.cpl_dropped, "repeats of completions being answered");
++    if (model.cpl_dropped != dropped + 2)
++      fail($sformatf("CPL_DROPPED rose by %0d for two repeats of completions being answered",
++                     model.cpl_dropped - dropped));
++    cpl_auto = 1;
++    drain();
++  endtask
++
+   task automatic test_replay(string scenario);
+     start();
+     set_ctrl(0, 0);
+@@ -4801,6 +4904,8 @@
+       replay_waiting_notice();
+     if (scenario == "" || scenario == "every_entry")
+       replay_every_entry();
++    if (scenario == "" || scenario == "repeat_claimed")
++      replay_repeat_claimed();
+     drain();
+     check_counters("replay");
+   endtask
+--- a/tb/flc_ref_model.sv
++++ b/tb/flc_ref_model.sv
+@@ -138,6 +138,11 @@
+     bit [7:0] active_tag;
+     int notice_index;
+ 
++    // Completions accepted behind it, in order
++    stripe waiting[$];
++    bit waiting_failed[$];
++    bit [7:0] waiting_tag[$];
++
+     // Configuration as written over APB
+     bit age_enable;
+     int age_period;
+@@ -172,6 +177,9 @@
+       end
+       inflight_count = 0;
+       active = null;
++      waiting.delete();
++      waiting_failed.delete();
++      waiting_tag.delete();
+       age_enable = 1;
+       age_period = 'h400;
+       age_config_cycle = 0;
+@@ -407,16 +415,30 @@
+       return inflight[tag[5:0]] != null && inflight[tag[5:0]].tag == tag;
+     endfunction
+ 
++    // True when a completion with this tag was accepted and its last notice has not transferred
++    function bit claimed(bit [7:0] tag);
++      if (active != null && active_tag == tag)
++        return 1;
++      foreach (waiting_tag[i]) begin
++        if (waiting_tag[i] == tag)
++          return 1;
++      end
++      return 0;
++    endfunction
++
++    // Accepted completions queue behind the one being answered
+     function string completion(bit [31:0] data);
+-      if (active != null)
+-        return $sformatf("completion %08h accepted before the last notice of tag %02h", data, active_tag);
+-      if (in_flight(data[7:0])) begin
++      if (!in_flight(data[7:0]) || claimed(data[7:0])) begin
++        cpl_dropped++;
++      end else if (active == null) begin
+         active = inflight[data[5:0]];
+         active_failed = data[8];
+         active_tag = data[7:0];
+         notice_index = 0;
+       end else begin
+-        cpl_dropped++;
++        waiting.push_back(inflight[data[5:0]]);
++        waiting_failed.push_back(data[8]);
++        waiting_tag.push_back(data[7:0]);
+       end
+       return "";
+     endfunction
+@@ -476,6 +498,12 @@
+         inflight[active_tag[5:0]] = null;
+         inflight_count--;
+         active = null;
++        if (waiting.size() > 0) begin
++          active = waiting.pop_front();
++          active_failed = waiting_failed.pop_front();
++          active_tag = waiting_tag.pop_front();
++          notice_index = 0;
++        end
+       end
+       if (data[47:0] != {key, record})
+         return $sformatf("notice %0d of tag %02h carries %012h, expected %04h%08h", notice_index - 1, tag, data[47:0], key, record);

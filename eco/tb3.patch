@@ -239,7 +239,41 @@
      end
    endtask
  
-@@ -4788,6 +4841,56 @@
+@@ -3310,6 +3363,7 @@
+     int marker;
+     longint dropped;
+     bit forgotten;
++    int answered;
+     drain();
+     cpl_hold = 1;
+     desc_manual = 1;
+@@ -3372,6 +3426,7 @@
+     // Completions in and after the last beat's cycle
+     for (int offset = 0; offset <= 1; offset++) begin
+       marker = notice_log.size();
++      dropped = model.cpl_dropped;
+       let_beats(4);
+       tag = beats[0][23:16];
+       complete_around_last_beat(tag, offset);
+@@ -3379,6 +3434,17 @@
+       if (notice_log.size() > marker && notice_log[marker][58:51] != tag)
+         fail($sformatf("completion %02h taken %0d cycles after the last beat gave notices of tag %02h", tag, offset,
+                        notice_log[marker][58:51]));
++
++      // Every notice of the stripe, and no drop
++      answered = 0;
++      for (int i = marker; i < notice_log.size(); i++) begin
++        if (notice_log[i][58:51] == tag)
++          answered++;
++      end
++      if (answered != 16)
++        fail($sformatf("completion %02h taken %0d cycles after the last beat gave %0d of its 16 notices", tag, offset,
++                       answered));
++      apb_expect(ADDR_CPL_DROPPED, dropped, $sformatf("completion taken %0d cycles after the last beat", offset));
+     end
+     apb_read(ADDR_STATUS, status);
+     if (status[6:0] != QUEUE_BURST - 6)
+@@ -4788,6 +4854,56 @@
      end
    endtask
  
@@ -296,7 +330,7 @@
    task automatic test_replay(string scenario);
      start();
      set_ctrl(0, 0);
-@@ -4801,6 +4904,8 @@
+@@ -4801,6 +4917,8 @@
        replay_waiting_notice();
      if (scenario == "" || scenario == "every_entry")
        replay_every_entry();

@@ -1,26 +1,43 @@
 name,figure,value
-flc,bench_cross_bucket_cycles_per_event,1.957
+flc,bench_cross_bucket_cycles_per_event,2
+flc,bench_cross_bucket_from_empty_16_sets_cycles_per_event,2
+flc,bench_cross_bucket_from_empty_2_sets_cycles_per_event,2
+flc,bench_cross_bucket_from_empty_4_sets_cycles_per_event,2
+flc,bench_cross_bucket_from_empty_one_set_2_keys_cycles_per_event,2
+flc,bench_cross_bucket_from_empty_one_set_3_keys_cycles_per_event,2
+flc,bench_cross_bucket_from_empty_one_set_4_keys_cycles_per_event,2
+flc,bench_cross_bucket_one_key_per_set_cycles_per_event,2
+flc,bench_cross_bucket_one_set_2_keys_cycles_per_event,2
+flc,bench_cross_bucket_one_set_3_keys_cycles_per_event,2
+flc,bench_cross_bucket_one_set_4_keys_cycles_per_event,2
+flc,bench_run_2_other_set_cycles_per_run,3
+flc,bench_run_2_same_set_cycles_per_run,3
+flc,bench_run_3_other_set_cycles_per_run,4
+flc,bench_run_3_same_set_cycles_per_run,4
+flc,bench_run_4_other_set_cycles_per_run,5
+flc,bench_run_4_same_set_cycles_per_run,5
 flc,bench_same_bucket_cycles_per_event,1
-flc,bench_same_set_cycles_per_event,3.851
+flc,bench_same_bucket_end_ns,26849.2
+flc,bench_same_bucket_start_ns,159.7
 flc,bench_shift_end_ns,25196.8
 flc,bench_shift_start_ns,196.2
-flc,bench_stress_end_ns,26777
-flc,bench_stress_start_ns,6761
-flc,bench_workload_end_ns,26789.2
-flc,bench_workload_start_ns,5529.7
-flc,cell_area_um2,12327.7
+flc,bench_stress_end_ns,292054
+flc,bench_stress_start_ns,272038
+flc,bench_workload_end_ns,292064
+flc,bench_workload_start_ns,270510
+flc,cell_area_um2,12929.3
 flc,core_area_um2,48212
 flc,die_area_um2,50166.9
-flc,excepted_endpoints,37418
+flc,excepted_endpoints,40694
 flc,exceptions,26
-flc,hold_slack_ns,0.012397
+flc,hold_slack_ns,0.010997
 flc,max_delays_ns,6.111
 flc,period_ns,1.111
-flc,power_mw,31.0929
-flc,setup_slack_ns,0.021319
-flc,synth_cells,65879
-flc,timed_endpoints,138529
-flc,wire_length_um,622387
+flc,power_mw,31.1065
+flc,setup_slack_ns,0.031005
+flc,synth_cells,69597
+flc,timed_endpoints,149169
+flc,wire_length_um,657147
 flc-eco,bench_cross_bucket_cycles_per_event,2
 flc-eco,bench_cross_bucket_one_key_per_set_cycles_per_event,2
 flc-eco,bench_cross_bucket_one_set_2_keys_cycles_per_event,2

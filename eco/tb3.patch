@@ -273,7 +273,7 @@
      end
      apb_read(ADDR_STATUS, status);
      if (status[6:0] != QUEUE_BURST - 6)
-@@ -4788,6 +4854,56 @@
+@@ -4788,6 +4854,171 @@
      end
    endtask
  
@@ -327,15 +327,132 @@
 +    drain();
 +  endtask
 +
++  // A completion that comes before its stripe's last beat and whose check
++  // waits past that beat. A and B are in flight with their completions
++  // held, and C's last beat is held back. A's notices stall, so B waits as
++  // the next walk and C's completion waits in the check until well after
++  // C's last beat. It must still be dropped, and C's own completion after
++  // the last beat must be answered in full.
++  task automatic replay_early_waiting();
++    bit [7:0] tags[3];
++    int first;
++    int marker;
++    int answered[3];
++    longint dropped;
++    longint taken;
++    longint ended;
++    int waited;
++    bit forgotten;
++    $display("replay: early completion whose check waits past the last beat");
++    set_profile(0, 100, 100, 8, 24, 0, 0);
++    drain();
++    cpl_auto = 0;
++    first = descriptor_log.size();
++    fill_stripe(16'h1900, 0);
++    fill_stripe(16'h1901, 0);
++    wait_descriptors(first + 2);
++    tags[0] = descriptor_log[first].tag;
++    tags[1] = descriptor_log[first + 1].tag;
++
++    // C up to its last beat
++    desc_manual = 1;
++    desc_ready = 0;
++    fill_stripe(16'h1902, 0);
++    waited = 0;
++    while (!desc_valid && waited < 2000) begin
++      @(negedge core_clk);
++      waited++;
++    end
++    let_beats(4);
++    tags[2] = beats[0][23:16];
++
++    // A stalls at the notice port, B waits as the next walk
++    marker = notice_log.size();
++    dropped = model.cpl_dropped;
++    notice_manual = 1;
++    notice_ready = 0;
++    @(negedge core_clk);
++    cpl_direct.push_back({23'h0, 1'b0, tags[0]});
++    cpl_direct.push_back({23'h0, 1'b0, tags[1]});
++    wait_completions_taken();
++
++    // C's completion, then its last beat
++    cpl_direct.push_back({23'h0, 1'b0, tags[2]});
++    wait_completions_taken();
++    taken = cpl_cycle;
++    let_beats(1);
++    wait_cycles(6);
++    if (cpl_ready !== 0)
++      fail($sformatf("completion %02h is no longer in the check %0d cycles after the last beat", tags[2],
++                     cycle - desc_last_cycle));
++
++    // Notices go, and the check ends once B becomes the walk
++    notice_manual = 0;
++    waited = 0;
++    while (cpl_ready !== 1 && waited < 500) begin
++      @(negedge core_clk);
++      waited++;
++    end
++    ended = cycle;
++    $display("replay: completion %02h taken in cycle %0d, last beat in cycle %0d, cpl_ready back in cycle %0d",
++             tags[2], taken, desc_last_cycle, ended);
++    if (taken >= desc_last_cycle || ended <= desc_last_cycle + 2)
++      fail($sformatf("completion %02h taken in cycle %0d and checked by cycle %0d, last beat in cycle %0d", tags[2],
++                     taken, ended, desc_last_cycle));
++
++    // A and B in full, nothing for C
++    wait_notices(marker, 32, 500);
++    wait_cycles(40);
++    answered = '{default: 0};
++    for (int i = marker; i < notice_log.size(); i++) begin
++      foreach (tags[t])
++        if (notice_log[i][58:51] == tags[t])
++          answered[t]++;
++    end
++    if (answered[0] != 16 || answered[1] != 16)
++      fail($sformatf("stripes %02h and %02h gave %0d and %0d of their 16 notices", tags[0], tags[1], answered[0],
++                     answered[1]));
++    forgotten = answered[2] > 0;
++    if (forgotten) begin
++      fail($sformatf("completion %02h taken %0d cycles before the last beat and checked after it gave %0d notices",
++                     tags[2], desc_last_cycle - taken, answered[2]));
++      model.forget(tags[2], answered[2]);
++    end
++    apb_expect(ADDR_CPL_DROPPED, model.cpl_dropped, "early completion checked after the last beat");
++    if (model.cpl_dropped != dropped + 1)
++      fail($sformatf("CPL_DROPPED rose by %0d for one early completion", model.cpl_dropped - dropped));
++
++    // C's own completion
++    if (!forgotten) begin
++      marker = notice_log.size();
++      cpl_direct.push_back({23'h0, 1'b0, tags[2]});
++      wait_completions_taken();
++      wait_notices(marker, 16, 500);
++      answered[2] = 0;
++      for (int i = marker; i < notice_log.size(); i++) begin
++        if (notice_log[i][58:51] == tags[2])
++          answered[2]++;
++      end
++      if (answered[2] != 16)
++        fail($sformatf("completion %02h after the last beat gave %0d of its 16 notices", tags[2], answered[2]));
++      apb_expect(ADDR_CPL_DROPPED, dropped + 1, "completion after the last beat");
++    end
++    desc_manual = 0;
++    cpl_auto = 1;
++    drain();
++  endtask
++
    task automatic test_replay(string scenario);
      start();
      set_ctrl(0, 0);
-@@ -4801,6 +4917,8 @@
+@@ -4801,6 +5032,10 @@
        replay_waiting_notice();
      if (scenario == "" || scenario == "every_entry")
        replay_every_entry();
 +    if (scenario == "" || scenario == "repeat_claimed")
 +      replay_repeat_claimed();
++    if (scenario == "" || scenario == "early_waiting")
++      replay_early_waiting();
      drain();
      check_counters("replay");
    endtask

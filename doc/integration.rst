@@ -55,10 +55,10 @@ following.
   that waits for event readiness before taking notices can deadlock both sides.
 - Take a notice's action in the cycle of its transfer. The action of a waiting
   notice can change until then.
-- Treat a clean notice for a page as stays dirty when a dirty event for that
-  page was accepted in the 6 cycles before the notice transferred. A notice
-  that transfers in cycle T reflects every event accepted in cycle T-7 or
-  earlier, and may or may not reflect later ones.
+- Treat a clean notice for a page as stays dirty when there is a dirty event
+  for that page accepted in cycles T-6 to T, or still offered, where T is the
+  cycle in which the notice transfers. A notice reflects every event accepted
+  in cycle T-7 or earlier, and may or may not reflect later ones.
 - Not offer an event for a page while an older event for the same page still
   waits on the other stream, unless it wants the invalidate first. When both
   streams transfer in one cycle, the invalidate is taken first.
@@ -78,7 +78,7 @@ following.
    * - dropped
      - does nothing, because the page was invalidated
    * - requeue
-     - keeps the page dirty and sends a new dirty event for it
+     - if its frame still holds that page, keeps it dirty and sends a new dirty event for it
 
 A core reset and a BIST run both empty every open bucket without sending a
 notice. The pages in those buckets are then no longer queued, although the
@@ -104,9 +104,10 @@ following.
   can receive the tag of an old one, so an old completion would clean pages
   that were never programmed.
 
-The block takes the next completion only after the last notice of the
-previous one has transferred, so ``cpl_ready`` can stay low for as long as the
-cache holds ``notice_ready`` low.
+The block takes completions while the notices of earlier ones go out. Once a
+checked completion waits behind the next walk, ``cpl_ready`` stays low until
+the walk ahead has handed its last notice to the notice port, so it can stay
+low for as long as the cache holds ``notice_ready`` low.
 
 Test controller
 ---------------
@@ -177,43 +178,43 @@ output, so each stage inverts, and the output of a chain of odd length is the
 complement of its input. The scan description in the hand-off views gives
 every flop of every chain in order.
 
-.. Table written by scripts/scan_description.py from the final netlist of runs 07 and 08
+.. Table written by scripts/scan_description.py from the final netlist of release 1.3 (run 16)
 
 ===============  ================  ==============  ======
 Scan in          Scan out          Shift clock     Length
 ===============  ================  ==============  ======
-``scan_in[0]``   ``scan_out[0]``   ``shift_clk0``  508
-``scan_in[1]``   ``scan_out[1]``   ``shift_clk0``  509
-``scan_in[2]``   ``scan_out[2]``   ``shift_clk0``  508
-``scan_in[3]``   ``scan_out[3]``   ``shift_clk0``  509
-``scan_in[4]``   ``scan_out[4]``   ``shift_clk0``  508
-``scan_in[5]``   ``scan_out[5]``   ``shift_clk0``  509
-``scan_in[6]``   ``scan_out[6]``   ``shift_clk0``  508
-``scan_in[7]``   ``scan_out[7]``   ``shift_clk0``  509
-``scan_in[8]``   ``scan_out[8]``   ``shift_clk1``  508
-``scan_in[9]``   ``scan_out[9]``   ``shift_clk1``  509
-``scan_in[10]``  ``scan_out[10]``  ``shift_clk1``  508
-``scan_in[11]``  ``scan_out[11]``  ``shift_clk1``  509
-``scan_in[12]``  ``scan_out[12]``  ``shift_clk1``  508
-``scan_in[13]``  ``scan_out[13]``  ``shift_clk1``  509
-``scan_in[14]``  ``scan_out[14]``  ``shift_clk1``  508
-``scan_in[15]``  ``scan_out[15]``  ``shift_clk1``  509
-``scan_in[16]``  ``scan_out[16]``  ``shift_clk2``  508
-``scan_in[17]``  ``scan_out[17]``  ``shift_clk2``  509
-``scan_in[18]``  ``scan_out[18]``  ``shift_clk2``  508
-``scan_in[19]``  ``scan_out[19]``  ``shift_clk2``  509
-``scan_in[20]``  ``scan_out[20]``  ``shift_clk2``  508
-``scan_in[21]``  ``scan_out[21]``  ``shift_clk2``  509
-``scan_in[22]``  ``scan_out[22]``  ``shift_clk2``  508
-``scan_in[23]``  ``scan_out[23]``  ``shift_clk2``  509
-``scan_in[24]``  ``scan_out[24]``  ``shift_clk3``  508
-``scan_in[25]``  ``scan_out[25]``  ``shift_clk3``  509
-``scan_in[26]``  ``scan_out[26]``  ``shift_clk3``  508
-``scan_in[27]``  ``scan_out[27]``  ``shift_clk3``  509
-``scan_in[28]``  ``scan_out[28]``  ``shift_clk3``  509
-``scan_in[29]``  ``scan_out[29]``  ``shift_clk3``  508
-``scan_in[30]``  ``scan_out[30]``  ``shift_clk3``  509
-``scan_in[31]``  ``scan_out[31]``  ``shift_clk3``  509
+``scan_in[0]``   ``scan_out[0]``   ``shift_clk0``  550
+``scan_in[1]``   ``scan_out[1]``   ``shift_clk0``  550
+``scan_in[2]``   ``scan_out[2]``   ``shift_clk0``  550
+``scan_in[3]``   ``scan_out[3]``   ``shift_clk0``  551
+``scan_in[4]``   ``scan_out[4]``   ``shift_clk0``  550
+``scan_in[5]``   ``scan_out[5]``   ``shift_clk0``  550
+``scan_in[6]``   ``scan_out[6]``   ``shift_clk0``  550
+``scan_in[7]``   ``scan_out[7]``   ``shift_clk0``  551
+``scan_in[8]``   ``scan_out[8]``   ``shift_clk1``  550
+``scan_in[9]``   ``scan_out[9]``   ``shift_clk1``  550
+``scan_in[10]``  ``scan_out[10]``  ``shift_clk1``  550
+``scan_in[11]``  ``scan_out[11]``  ``shift_clk1``  551
+``scan_in[12]``  ``scan_out[12]``  ``shift_clk1``  550
+``scan_in[13]``  ``scan_out[13]``  ``shift_clk1``  550
+``scan_in[14]``  ``scan_out[14]``  ``shift_clk1``  550
+``scan_in[15]``  ``scan_out[15]``  ``shift_clk1``  551
+``scan_in[16]``  ``scan_out[16]``  ``shift_clk2``  550
+``scan_in[17]``  ``scan_out[17]``  ``shift_clk2``  550
+``scan_in[18]``  ``scan_out[18]``  ``shift_clk2``  550
+``scan_in[19]``  ``scan_out[19]``  ``shift_clk2``  551
+``scan_in[20]``  ``scan_out[20]``  ``shift_clk2``  550
+``scan_in[21]``  ``scan_out[21]``  ``shift_clk2``  550
+``scan_in[22]``  ``scan_out[22]``  ``shift_clk2``  550
+``scan_in[23]``  ``scan_out[23]``  ``shift_clk2``  551
+``scan_in[24]``  ``scan_out[24]``  ``shift_clk3``  550
+``scan_in[25]``  ``scan_out[25]``  ``shift_clk3``  550
+``scan_in[26]``  ``scan_out[26]``  ``shift_clk3``  551
+``scan_in[27]``  ``scan_out[27]``  ``shift_clk3``  550
+``scan_in[28]``  ``scan_out[28]``  ``shift_clk3``  550
+``scan_in[29]``  ``scan_out[29]``  ``shift_clk3``  551
+``scan_in[30]``  ``scan_out[30]``  ``shift_clk3``  550
+``scan_in[31]``  ``scan_out[31]``  ``shift_clk3``  551
 ===============  ================  ==============  ======
 
 Pins

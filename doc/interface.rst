@@ -272,7 +272,7 @@ The actions mean the following to the cache.
      - does nothing
    * - requeue
      - program failed, page neither dirtied again nor invalidated
-     - keeps the page dirty and sends a new dirty event for it
+     - if its frame still holds that page, keeps it dirty and sends a new dirty event for it
 
 Normal operation
 ----------------
@@ -290,20 +290,26 @@ for a page that is already queued is absorbed: the count stays, and the
 record takes the new frame. An invalidate removes a queued record of its page
 and frees the bucket when it becomes empty. An invalidate of a page that is
 not queued changes no bucket. A bucket that reaches 16 records is issued at
-once with reason full and the key restarts empty, so a stream of distinct
-pages to one key gives one descriptor per 16 insertions.
+once with reason full and its way is freed, so a stream of distinct pages to
+one key gives one descriptor per 16 insertions.
 
 The directory has 128 sets of 4 ways. The set is key bits 6:0. When a new key
-finds its set full, the way with the oldest age stamp (the lowest way on a
-tie) is issued with reason evicted and the new key takes it.
+finds its set full, the way with the oldest age stamp is issued with reason
+evicted and the new key takes it. A new key takes any free way of its set, so
+which of two buckets with equal age stamps is evicted is free.
 
-Ageing. An age epoch counter advances every ``AGE_PERIOD`` x 16 core cycles
-while ``CTRL.age_enable`` is set. A bucket records the epoch of its first
-record. It is issued with reason aged once the epoch has advanced twice since
-then, that is between 1 and 2 periods after its first record, plus the time
-to reach it (about 8 cycles for each bucket due ahead of it when nothing
-stalls). The counter does not
-advance while buckets of the due epoch remain.
+Ageing. The block counts core cycles in epochs of ``AGE_PERIOD`` x 16 cycles
+and advances an epoch counter at the end of each. A bucket records the epoch
+of its first record. It is issued with reason aged once the epoch has advanced
+twice since then, that is between 1 and 2 periods after its first record, plus
+the time to reach it (about 8 cycles for each bucket due ahead of it when
+nothing stalls). An epoch does not end while buckets of the due epoch remain.
+
+A new ``AGE_PERIOD`` applies to the epoch under way, which ends at once if it
+has already lasted that long. An epoch that has reached its length and waits
+only for due buckets still ends when they have gone, even if ``AGE_PERIOD``
+has been raised meanwhile. While ``CTRL.age_enable`` is clear the count holds
+and no bucket is issued as aged.
 
 Flush. Writing 1 to ``CTRL.flush`` issues, with reason flush, every bucket that
 was open when the write took effect. ``STATUS.flush_busy`` reads 1 until the
@@ -312,23 +318,36 @@ issued by it.
 
 Stripes. A stripe takes a free entry of the in-flight store (48 entries, set
 by the parameter ``INFLIGHT_ENTRIES`` within 48 to 64, tags ``{generation,
-entry}``, where the generation counts each reuse of an entry modulo 4 and
-starts at 0 after a core reset). While no entry is free, the full bucket waits and holds the
-intake. The descriptor is sent on ``desc_*``, five beats back to back while
-``desc_ready`` stays high, and descriptors go out in the order the stripes
-took their entries. In release 1.2 a stripe waits for its descriptor in a
+entry}``, where the generation counts each reuse of an entry modulo 4,
+starts at 0 after a core reset and is kept across BIST). While no entry is
+free, the full bucket waits and holds the intake. The descriptor is sent on
+``desc_*``, five beats back to back while ``desc_ready`` stays high, and
+descriptors go out in the order the stripes took their entries. In release 1.2 a stripe waits for its descriptor in a
 send queue of the block, so many stripes may take entries before their
 descriptors go out. ``STATUS`` counts every entry that is taken, whether its
 descriptor has gone out or not.
 
 Completion. A completion whose tag is in flight is accepted and produces one
 notice per record of the stripe, in record order, with ``last`` on the final
-one. The entry is freed when its last notice transfers. A completion whose
-tag is not in flight (entry free, or another generation) is dropped with no
-notice and counted in ``CPL_DROPPED``. In release 1.2 a stripe is in flight
-from the cycle in which the last beat of its descriptor transfers, and a
-completion that comes before that cycle is dropped in the same way. The block accepts the next completion
-only after the last notice of the previous one has transferred.
+one. The entry is freed when its last notice transfers. A completion is
+dropped with no notice and counted in ``CPL_DROPPED`` when its tag is not in
+flight (entry free, or another generation) or when a completion with the same
+tag has already been accepted. A stripe is in flight from the cycle in which
+the last beat of its descriptor transfers, and a completion that comes before
+that cycle is dropped in the same way. Completions are answered in the order
+they are accepted.
+
+The block checks a completion's tag while the notices of earlier completions
+go out. One that passes the check waits as the next walk until the walk ahead
+has handed its last record to the notice port, and its records are read while
+it waits. When the back-end returns each completion as soon as its stripe is
+in flight and ``notice_ready`` stays high, the notices of consecutive
+completions follow each other with no idle cycle. ``cpl_ready`` is low in the
+cycle after each transfer, and while a checked completion waits behind the
+next walk. In that case the next completion can transfer in cycle ``T+1`` at
+the latest, where ``T`` is the cycle in which the last notice of the walk ahead
+transfers, one cycle later for each cycle from ``T`` on in which the block
+loads a descriptor header.
 
 Notice actions. Each record of a stripe keeps a state that the events applied
 to its key after the stripe was taken can change. A dirty event for the page
@@ -340,9 +359,8 @@ may change while ``notice_valid`` waits for ``notice_ready``, and the value in
 the transfer cycle counts. A notice that transfers in cycle
 ``T`` reflects every event accepted in cycle ``T-7`` or earlier, and may or may
 not reflect events accepted in cycles ``T-6`` to ``T``. So the cache must treat a
-clean notice for a page as stays dirty if it had a dirty event for that page
-accepted in the 6 cycles before the notice transferred, or still offered and
-not yet accepted.
+clean notice for a page as stays dirty if there is a dirty event for that page
+accepted in cycles ``T-6`` to ``T``, or still offered.
 
 Back-pressure. A full in-flight table or a stalled descriptor stream holds the
 bucket that must leave, and that holds the intake. The notice and completion
@@ -350,14 +368,18 @@ streams never wait on the intake. The cache must drive ``notice_ready``
 independently of ``dirty_ready`` and ``inval_ready``, or the two sides can wait
 on each other.
 
-Throughput. With ``desc_ready`` and ``notice_ready`` high and free entries, the
-block accepts one event per cycle while consecutive events go to the same
-open bucket. When consecutive events go to different buckets, the rates of
-each release are as in the table (cycles per event, and cycles per run for
-runs of one key in turn with another key). An ageing or flush operation waits
-while a key of its set is in the pipeline in every release.
+Throughput. With ``desc_ready`` and ``notice_ready`` high and each
+completion returned as soon as its stripe is in flight, release 1.3 accepts
+one event per cycle for as long as consecutive events go to the same open
+bucket, one event per two cycles when they go to different buckets, and
+r + 1 cycles for a run of r events of one key followed by another key. An
+event across buckets waits only while every in-flight entry is taken, by
+stripes whose descriptors wait on ``desc_ready`` or whose completions have
+not come. An ageing or flush operation waits while a key of its set is in the
+pipeline. The table gives the rates of each release, measured by release
+1.3's bench (the workload run), cycles per event or cycles per run.
 
-.. list-table:: Rates by release (release 1.2 bench)
+.. list-table:: Rates by release
    :header-rows: 1
 
    * - Pattern
@@ -365,39 +387,41 @@ while a key of its set is in the pipeline in every release.
      - 1.0
      - 1.1
      - 1.2
+     - 1.3
    * - keys of different sets in turn
      - 2
      - 2.000 to 2.234
      - 2.000 to 2.234
+     - 2.000
      - 2.000
    * - two to four keys of one set in turn
      - 2
      - 4.000 to 4.094
      - 2.000 to 2.188
      - 2.000
-   * - runs of 2 (same set, other set)
-     - 3
-     - 6, 4
-     - 4, 4
-     - 3, 3
-   * - runs of 3
-     - 4
-     - 6, 4
-     - 6, 4
-     - 4, 4
-   * - runs of 4
-     - 5
-     - 8, 6
-     - 6, 6
-     - 5, 5
+     - 2.000
+   * - one bucket, 24,000 events, second half
+     - 1
+     - not measured
+     - not measured
+     - 1.688
+     - 1.000
+   * - runs of 2, 3 and 4 (same set and other set alike), 24,585 events each, second half
+     - 3, 4, 5
+     - not measured
+     - not measured
+     - 3.375, 5.062, 6.750
+     - 3, 4, 5
 
-The higher figures of releases 1.0 and 1.1 across buckets come from buckets
-that fill in consecutive slots, which wait for the descriptor ahead of them.
-In release 1.2 an event across buckets waits only while every in-flight entry
-is taken, by stripes whose descriptors wait on ``desc_ready`` or whose
-completions have not come. Runs of an even length miss their rate in releases
-1.0 and 1.1. Release 1.2 takes r + 1 cycles for a run of r events, as the
-rates give.
+Releases 1.0 and 1.1 across buckets, and their runs of one key over short
+patterns (6, 6 and 8 cycles a run with a key of the same set in release 1.0,
+4, 6 and 6 in release 1.1), are given by release 1.2's bench. Their higher
+figures come from buckets that fill in consecutive slots and from a parity
+rule of the bucket pipeline, which release 1.2 removed. Release 1.2 meets
+the rates over short patterns that start with every in-flight entry free,
+but over long streams its notice port sends 16 notices in 27 cycles, because
+it takes a completion only after the last notice of the one before, and the
+entries run out.
 
 Requests that meet
 ------------------
@@ -505,6 +529,9 @@ by core reset.
      - RW
      - 0
      - APB-side register, kept across a core reset
+
+Bits not listed read 0 and ignore writes. A write to a read-only register is
+ignored and ends without ``PSLVERR``.
 
 Resets
 ------

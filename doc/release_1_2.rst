@@ -89,20 +89,17 @@ The stripe issue holds the read data only while it has a record beat still
 to load and a free beat register. With every register full it gives the data
 up, and it reads the row again (the row of the stripe it is sending, which
 stays at the head of the queue until its last record beat is loaded) when a
-register frees. Any read by the stripe issue spoils the walk's data, and the
-walk reads its row again. A notice walk therefore waits while descriptors
-stream back to back, at most for the stripes in the queue, and no longer than
-a few cycles once ``desc_ready`` is low. Notices never wait on ``desc_ready``
-itself. A descriptor's first read goes ahead of the walk and spoils its data,
-and the walk reads its row again once the descriptor's last record beat is
-loaded, two cycles before its next notice. So each descriptor that falls into
-a walk costs it about seven cycles, and while descriptors stream back to back
-the walk sends nothing. A burst of n fills can thus delay the notices by up
-to 5n cycles. The interface's rates assume free entries. Where the back-end
-completes faster than the notices go out, for example one event a cycle into
-one bucket with completions returning at once, the entries now free about
-seven cycles later per stripe than in release 1.1, and the 48 entries take
-longer to run out than any bench pattern lasts.
+register frees. In release 1.2 the notice walk reads its records from the
+same read data, so any read by the stripe issue spoils them and the walk
+reads its row again, about seven cycles for each descriptor that falls into
+a walk, and a completion is taken only after the last notice of the one
+before. At one new stripe every 16 cycles the notice port then sends 16
+notices in 27 cycles (9 from a completion to its first notice, 16 notices,
+3 from the last notice to the next completion), the entries run out, and a
+long stream into one bucket settles at 1.688 cycles per event (design review
+G9). Release 1.3 mends it: the next completion is checked and its records are
+read into a walk register while the current walk's notices go out, so walks
+follow each other with one notice per cycle (interface page, Completion).
 
 Beat selection. Beats 1 and 2 are row bits 0 to 255, which the first record
 SRAM holds, and beats 3 and 4 are bits 256 to 511, in the second. Each SRAM's
@@ -274,7 +271,13 @@ pending result.
 What stays open
 ---------------
 
-Nothing in the rates. The run-length figures are judged as goals at sign-off.
+Sustained rates. Release 1.2's figures above are taken from short patterns
+that start with every in-flight entry free. Over long streams with each
+completion returned as soon as its stripe is in flight, its notice port
+limits it: one bucket settles at 1.688 cycles per event against 1, and runs
+of 2, 3 and 4 events of one key in turn with another at 3.375, 5.062 and
+6.750 cycles a run against 3, 4 and 5 (release 1.3's bench on release 1.2's
+RTL, 24,000 and 24,585 events, second half). Release 1.3 meets them all.
 
 The ECO
 -------

@@ -160,7 +160,7 @@ Results of two buckets therefore come at least two cycles apart, and a pending
 write-back is never overwritten by another bucket's result. Across buckets the
 block takes one event per two cycles, which is the stated rate.
 
-.. list-table:: Rates by release at steady state in the workload run, cycles per event across buckets and cycles per run for runs of one key (release 1.2 bench on each release's RTL, runs 11 and 13)
+.. list-table:: Rates by release, cycles per event across buckets or in one bucket and cycles per run for runs of one key: short patterns by release 1.2's bench on each release's RTL (runs 11 and 13), long streams with each completion returned at once by release 1.3's bench (run 16)
    :header-rows: 1
 
    * - Pattern
@@ -168,8 +168,10 @@ block takes one event per two cycles, which is the stated rate.
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - one key a directory set, in turn
      - 2
+     - 2.000
      - 2.000
      - 2.000
      - 2.000
@@ -178,31 +180,49 @@ block takes one event per two cycles, which is the stated rate.
      - 4.000
      - 2.000
      - 2.000
+     - 2.000
    * - two, three and four keys of one set in turn from empty buckets, fills together
      - 2
      - 4.062, 4.083, 4.094
      - 2.125, 2.167, 2.188
+     - 2.000
      - 2.000
    * - 2, 4 and 16 keys of different sets in turn from empty buckets
      - 2
      - 2.125, 2.188, 2.234
      - 2.125, 2.188, 2.234
      - 2.000
-   * - runs of 2, in turn with a key of the same set or another set
+     - 2.000
+   * - runs of 2, in turn with a key of the same set or another set, short patterns
      - 3
      - 6, 4
      - 4, 4
      - 3, 3
-   * - runs of 3, same set or another set
+     - long streams only
+   * - runs of 3, same set or another set, short patterns
      - 4
      - 6, 4
      - 6, 4
      - 4, 4
-   * - runs of 4, same set or another set
+     - long streams only
+   * - runs of 4, same set or another set, short patterns
      - 5
      - 8, 6
      - 6, 6
      - 5, 5
+     - long streams only
+   * - one bucket, 24,000 events, second half
+     - 1
+     - not measured
+     - not measured
+     - 1.688
+     - 1.000
+   * - runs of 2, 3 and 4, 24,585 events each, second half (same set and other set alike)
+     - 3, 4, 5
+     - not measured
+     - not measured
+     - 3.375, 5.062, 6.750
+     - 3, 4, 5
 
 Release 1.0 holds a new key's event at stage 1 while another key of its set is
 at stages 3 and 4, so keys of one set sent in turn take two slots an event.
@@ -497,13 +517,15 @@ high, and all its other bits hold. Note that this makes the action the one
 field that can change while a notice waits on ``notice_ready``. The entry is
 freed when its last notice transfers.
 
-In releases 1.0 and 1.1 the in-flight SRAMs see only the snapshot write and
-the completion read, one each per stripe. When both fall in one cycle, the
-completion read waits one cycle. In release 1.2 the stripe issue also reads
-each stripe's row for its descriptor, ahead of the notice walk, and the walk
-reads its row again after each such read. The walk then waits at most while
-descriptors stream back to back, and never on ``desc_ready`` alone. None of
-these waits depends on the intake.
+Each stripe takes one snapshot write, one descriptor read and two reads for
+the walk register from the in-flight SRAMs. A completion that passes its tag
+check waits as the next walk, and its records are read into a 512-bit walk
+register in two halves: records 0 to 7 once the walk ahead has sent its own
+records 0 to 7, and records 8 to 15 once the walk ahead has ended. A
+descriptor read takes the SRAMs' read data but not the walk register, so it
+costs the walk nothing, and a read for the walk register waits while the
+stripe issue holds the read data for its beats. So notices leave one per cycle
+across completions, and none of these waits depends on the intake.
 
 The interface page states the resulting rule for the cache, that a notice
 which transfers in cycle T reflects every event accepted in cycle T-7 or
@@ -1125,9 +1147,10 @@ Completions and notices
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flc_inflight`` owns ``cpl_*`` and ``notice_*`` and sends counter pulses
-``cpl_dropped`` and ``notice_sent``. ``cpl_ready`` returns 2 cycles after the
-last notice of a completion transfers, and the tag check waits one cycle when
-a snapshot writes the record SRAMs in the same cycle.
+``cpl_dropped`` and ``notice_sent``. A completion's tag is checked in the cycle
+after its transfer, or later while the next walk is taken or the stripe issue
+loads a header, which shares the entry selection. ``cpl_ready`` is low in the
+cycle after each transfer and while the check register waits.
 
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~

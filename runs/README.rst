@@ -153,7 +153,16 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 2 edges in the first full route, then 7 in the repair's route; 1 in the second setting's repair route
      -
      - 12,650 and 12,626 placed (run 13: 12,901 placed)
+   * - 16 release 1.3
+     - c590b83 (layout), 0e78f31 and later (sign-off)
+     - GDS and sign-off: SIGNOFF PASS flc with --record (28 passed) and SIGNOFF PASS flc with --release (29 passed); placed at 56.9% of the core
+     - +31.0 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 1 edge one track over (M6, low in-flight SRAM pin edge), passed to detailed routing
+     - 0 router, sign-off drc passed
+     - 12,929 (sign-off), 69,597 synthesized cells
 
-Records: ``01_first_synthesis.rst``, ``02_trial_placement.rst``, ``03_first_full_pass.rst``
+Records: ``16_release_1_3.rst``, ``01_first_synthesis.rst``, ``02_trial_placement.rst``, ``03_first_full_pass.rst``
 (runs 03 to 05), ``07_closure_and_release.rst`` (runs 07 and 08), ``09_release_1_1_eco.rst`` (run 09), ``10_make_signoff_fresh_clone.rst`` (run 10), ``11_release_1_2_rtl.rst`` (run 11), ``12_release_1_2_layout.rst`` (run 12), ``13_release_1_2_without_slots.rst`` (run 13), ``14_make_signoff_three_releases.rst`` (run 14), ``15_release_1_2_area_recovery.rst`` (run 15). Pictures of run 08: ``layout.png``
-(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. Pictures of run 09: ``layout_1_1.png`` and ``routed_1_1.png``; of run 10: ``routing_use_1_1.png``; of run 11: ``eco2_incremental_route_congestion.png`` and ``eco2_full_route_congestion.png``; of run 12: ``eco2_run12_incremental_route_congestion.png``; of run 13: ``layout_1_2.png``, ``routed_1_2.png``, ``routing_use_1_2.png`` (replacing run 12's) and ``eco2_run13_incremental_route_congestion.png``; of run 15: ``eco2_run15_repair_route_congestion.png``. ``signoff.csv`` holds the figures of the last recorded sign-off of each configuration (flc from run 07, flc-eco from run 09 with its slack renewed in run 12, flc-eco2 from run 13).
+(floorplan), ``routed.png``, ``routing_use.png`` and the drop maps ``ir_*.png``. Pictures of run 09: ``layout_1_1.png`` and ``routed_1_1.png``; of run 10: ``routing_use_1_1.png``; of run 11: ``eco2_incremental_route_congestion.png`` and ``eco2_full_route_congestion.png``; of run 12: ``eco2_run12_incremental_route_congestion.png``; of run 13: ``layout_1_2.png``, ``routed_1_2.png``, ``routing_use_1_2.png`` (replacing run 12's) and ``eco2_run13_incremental_route_congestion.png``; of run 15: ``eco2_run15_repair_route_congestion.png``; of run 16: ``layout_1_3.png``, ``routed_1_3.png`` and ``routing_use_1_3.png``. ``signoff.csv`` holds the figures of the last recorded sign-off of each configuration (flc from run 16, release 1.3, flc-eco from run 09 with its slack renewed in run 12, flc-eco2 from run 13).

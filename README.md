@@ -10,117 +10,137 @@ dropped and which must be queued again. It is one flat block, `flc`, in ASAP7
 at 900 MHz, with 11 SRAM macros, APB registers, memory BIST and scan on four
 staggered shift clocks.
 
-![Floorplan of release 1.2's final layout: the eleven SRAMs, cells coloured by unit, pins by edge](runs/layout_1_2.png)
+![Floorplan of release 1.3's final layout: the eleven SRAMs, cells coloured by unit, pins by edge](runs/layout_1_3.png)
 
-The picture is drawn by `scripts/layout_pictures.py` from release 1.2's
-final layout (run 13, `runs/layout_1_2.png`; its routed wiring is
-`runs/routed_1_2.png` and its routing use per tile `runs/routing_use_1_2.png`).
-Release 1.1's pictures of runs 09 and 10 are `runs/layout_1_1.png`,
-`runs/routed_1_1.png` and `runs/routing_use_1_1.png`, and release 1.0's of
-run 08 `runs/layout.png`, `runs/routed.png`, `runs/routing_use.png` and the
-drop maps of both workloads (`runs/ir_*.png`).
+The picture is drawn by `scripts/layout_pictures.py` from release 1.3's
+final layout (run 16, `runs/layout_1_3.png`; its routed wiring is
+`runs/routed_1_3.png` and its routing use per tile `runs/routing_use_1_3.png`).
+The pictures of earlier releases are `runs/layout_1_2.png`,
+`runs/layout_1_1.png` and `runs/layout.png` (release 1.0) with their routed
+and routing-use companions.
 
 ## Targets and results
 
-Three releases are signed off. Release 1.2 (run 13, layout at commit
-b16ee3c) is the functional ECO of release 1.1 that keeps the requirement's
-rates for every pattern judged, runs of one key included: `SIGNOFF PASS
-flc-eco2` with `--release` (30 passed, `record` among them), every goal met (section Release 1.2).
-Release 1.0 is the layout of run 08 (commit 8ede64c),
-rebuilt in run 09 and signed off again with `--release`. Release 1.1 is its
-functional ECO, made on release 1.0's routed database so that keys of one
-directory set keep one event per two cycles (below and
-`doc/release_1_1.rst`). Run 09 built both in one working copy at commit
-d0ade3e, from an empty build folder: `SIGNOFF PASS flc` (29 passed, with
-`--release`) and `SIGNOFF PASS flc-eco` (30 passed, with `--release`), the
-shift workload's power and IR passing for both layouts, and every own check
-passing on both. Run 10 ran `make signoff` as one target in a fresh clone
-of commit a74cebd with an empty build folder: both releases built from the
-RTL (the same DEFs as run 09) and signed off with `--release` (`SIGNOFF
-PASS flc`, 28 passed, and `SIGNOFF PASS flc-eco`, 29 passed; `lock` was not
-applicable there, with no `../shared` beside the clone, and passed on its
-own in the working copy), the shift workload, every own check and both sets
-of views passing, exit 0 in 144 minutes (`runs/10_make_signoff_fresh_clone.rst`).
-Every figure in the release 1.0 and 1.1 columns below is the same in runs 09 and 10.
+Release 1.3 is the design: release 1.2's function with the completion
+overlap of the in-flight store (below), laid out from its sources in one run
+from synthesis to GDS. Its sources are release 1.0's locked RTL and bench
+with the patches of releases 1.1, 1.2 and 1.3 applied in order
+(`eco/rtl.patch` to `eco/rtl3.patch`, `eco/tb.patch` to `eco/tb3.patch`),
+which the Makefile writes to `build/src`. Run 16 built it at commit
+c590b83 (layout) and signed it off: `SIGNOFF PASS flc` with `--record` at
+commit 0e78f31 (28 passed, every goal met) and `SIGNOFF PASS flc` with
+`--release` at commit d921aa3 (29 passed, `lock` and `record` among them,
+`runs/signoff/run16_flc_release.txt`). Every own
+check passes on its layout and netlist. SRAM timing and power rest on
+typical-only or run-time views of the kit's SRAMs, so those figures are
+estimates.
 
-Run 12 rebuilt all three layouts from an empty build folder on a new machine.
-There release 1.1's patch search ended on another patch, equal to the
-resynthesized netlist as the proof requires (1,664 cells in round 29, against
-1,677 in runs 09 and 10), and release 1.1's stage stopped at its global route
-(-33.9 ps). The stage now repairs setup on the global routes where a mode
-misses (commit 0c2bf79), so release 1.1 as built at the current commit is
-another layout than the one signed off at d0ade3e. Run 12 signed it off
-again: `SIGNOFF PASS flc-eco` (30 passed, with `--release`) after its slack
-figures were recorded again (+46.6 ps setup, +10.8 ps hold), and every own
-check passes on it (utilization 56.2%), as do the shift workload's power
-and IR (11.6 mW); its views were not built again. Release
-1.0's layout, rebuilt in run 12 by the same flow, gave `SIGNOFF FAIL flc`
-with `--release`: 27 checks passed, `record` among them (its figures within
-2% of run 07's), and `drc` and `lvs` could not run, because `make
-eco2-layout` builds release 1.0 only to its final database and not its GDS
-(`runs/signoff/run12_flc.txt`). After `make handoff` built the GDS, `--only drc,lvs` passed both; no whole
-`--release` run followed until run 14.
+| Target | Specification | Release 1.3 (run 16, layout at commit c590b83) | Status |
+|---|---|---|---|
+| Core clock | 900 MHz at SS, every mode | setup slack +31.0 ps (sign-off); +18.6 ps by the flow's own report after its timing ECO | met, estimate |
+| Hold | 8 ps uncertainty, SS and FF, every mode | +11.0 ps (sign-off) | met |
+| Port budgets | 40% west, 55% east, 45% APB | sign-off `sdc` and `constrained` passed | met |
+| Throughput, same bucket | one event per cycle | 1.000 cycles per event over the second half of 24,000 events into one bucket, each completion returned as soon as its stripe is in flight (workload run, sign-off goal) | met |
+| Across buckets | one event per two cycles | 2.000 for every pattern: one key a set, two to four keys of one set, and two to four keys of one set and 2, 4 and 16 keys of different sets from empty buckets (sign-off goals) | met |
+| Runs of r events of one key in turn with another key | 2 + (r-1) cycles a run: 3, 4, 5 | 3, 4, 5 with a key of the same set and of another set, second half of 24,585 events each (sign-off goals) | met |
+| Stripes | at most one per 16 insertions | checked by the bench in every pattern and over the busy phase | met |
+| Utilization | 56% at RTL freeze | 56.9% placed (own check, 56% with a point either way) | met |
+| Die area goal | at most 50,167 um2 | 50,167 um2 (273.24 x 183.60 um, 1.49:1) | met |
+| Size | about 50,000 placed instances | 69,597 synthesized cells by sign-off's count (17,609 flops), 77,696 placed cells without fill and taps | over: entries at the minimum of 48 |
+| SLVT | at most 28% of cells | 0% | met (own check) |
+| Scan | 32 chains, 8 per group, lengths within 2% | 32 chains of 550 to 551 flops, 0.18% | met (own check) |
+| Shift stagger | within 100 ps of 1.25 ns at the flops | 60.3 ps at SS, 39.8 ps at FF | met (own check) |
+| Static IR, functional stress window | under 3% at 1.25x power (2.4% at the workload) | 1.55% VDD, 1.48% VSS at 31.1 mW (sign-off; the stress window holds the stripe bursts) | met, estimate |
+| Static IR, shift | as above | 0.79% VDD, 1.10% VSS at 12.2 mW (sign-off, `flc-shift`); 0.70% and 0.94% by the own script | met, estimate |
+| Power, same-bucket phase | recorded beside the stress window | 30.0 mW over the 24,000-event stream, 159.7 to 26,849.2 ns (`make same-bucket`, run 16) | below the stress window, which sign-off's IR covers |
+| SRAM power | 2.0, 1.6, 0.8 mW accessed every cycle, 0.05 mW idle in shift | generated views give exactly these | met |
+| SRAM clock lead | about 60 ps ahead of the group's flops | 58.2 and 50.9 ps for the in-flight SRAMs, 75.6 ps for the directory, -56.1 to +62.0 ps for the bucket SRAMs (SS, `make sram-clocks`) | not met for the bucket SRAMs; no path needs it |
+| Hold buffers | under 8% of cell area | 1.24% | met (own check) |
+| DRC, LVS | no class of error beyond a stock block's | sign-off `drc` and `lvs` passed, with the SRAM cells empty in the GDS; the router left no violation | met |
+| Scan shift and BIST on the final netlist | pass | 32 chains, 17,609 flops, 1,106 shifts, 0 errors; BIST passes clean and fails on each of three stuck-at faults | met (own check) |
+| Four-state check | no unknown at outputs after reset | 0 unknown of 14,014 samples, RTL and netlist | met (own check) |
+| Bench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; sign-off `coverage` and `mutants` passed (survivors in the text below) | met |
+| Hand-off views | every view built and read back | GDS, LEF, Liberty (func, shift, capture at SS and FF), netlists, SPEF, SDC per mode and scan description in `build/flc/views` (`make views`); 20 of 21 read-back checks pass, and the shift mode's setup slack at SS reads 1,902.4 ps from the views against 1,899.5 ps in sign-off, 3.0 ps apart against the check's 2 ps (`make views-check`) | open: one read-back check (`signoff/pending`) |
 
-Run 14 ran `make signoff` as one target in a fresh clone of commit 693fe45,
-with an empty build folder and `../shared` beside it, on the machine of run
-13 (`runs/14_make_signoff_three_releases.rst`). The patch searches of both
-ECOs now start from committed hints (`tools/README.rst`, section Committed
-hints), so the clone built the working copy's three layouts again, DEF for
-DEF byte for byte: release 1.0's and release 1.1's as built in run 12 and
-signed off, and release 1.2's of run 13. Release 1.0's sign-off figures equal
-run 10's to the last digit. All three sign-off runs passed with `--release`
-and `lock`: `SIGNOFF PASS flc` (29 passed), `SIGNOFF PASS flc-eco` (30) and
-`SIGNOFF PASS flc-eco2` (30), with setup/hold of +21.3/+12.4, +46.6/+10.8 and
-+15.7/+4.9 ps; both frozen-exception checks, the shift workload's power and
-IR of all three layouts, and all 21 read-back checks of each release's views
-passed, as did every own check but one: release 1.2's floorplan check
-(utilization 57.6%, open). So the target exited non-zero, after 263 minutes
-(1,146 minutes of processor time; `runs/signoff/run14_make_signoff.txt`).
-SRAM timing and power rest on typical-only or run-time views of the kit's
-SRAMs, so those figures are estimates.
+Releases 1.0, 1.1 and 1.2 were signed off with `--release` in run 14
+(`runs/14_make_signoff_three_releases.rst`); their figures and open items are
+in the sections on them below and in `signoff/pending`.
 
-Run 15 tried to bring release 1.2 into the utilization band without changing
-its RTL (`runs/15_release_1_2_area_recovery.rst`). Synthesis gives release
-1.2's RTL 494 um2 more than release 1.1's, a point of the frozen core, so
-even a patch that cost no more than that would leave about 57.2%. Removing
-hold and repair buffers with slack to spare and downsizing cells on the
-ECO's placement (`flow/area_recovery.tcl`, off unless
-`FLC_ECO2_AREA_RECOVERY` is set) gave 57.1% at most with setup held, and both
-trials then stopped on an overflowed route. Release 1.2 is built without it,
-and the utilization stays open.
+## Release 1.3
 
-| Target | Specification | Release 1.0 (run 08, commit 8ede64c) | Release 1.1 (run 09, commit d0ade3e) | Release 1.2 (run 13, layout at commit b16ee3c) | Status |
-|---|---|---|---|---|---|
-| Core clock | 900 MHz at SS, every mode | setup slack +21.3 ps (capture, SS), +35.0 ps in func | +19.4 ps (capture and func, SS) | +15.7 ps (capture, SS; func and bist +40.9), sign-off of run 13 | met in all three, estimate |
-| Hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps (FF) | +7.8 ps (FF) | +4.9 ps (FF) | met in all three |
-| Port budgets | 40% west, 55% east, 45% APB | sign-off `sdc` and `constrained` passed | passed | sign-off `sdc` and `constrained` passed | met |
-| Throughput, same bucket | one event per cycle | 1.000 cycles per event | 1.000 | 1.000 | met |
-| Across buckets, one key a directory set | one event per two cycles | 1.957 (release bench); 2.000 (release 1.1 bench on release 1.0 RTL) | 2.000 | 2.000 | met |
-| Across buckets, two keys of one set in turn | one event per two cycles | 3.851 (release bench); 4.000 (release 1.1 bench) | 2.000 | 2.000 | 1.0 open (`signoff/pending`), 1.1 and 1.2 met |
-| Across buckets, three keys of one set in turn | one event per two cycles | 4.000 (release 1.1 bench) | 2.000 | 2.000 | 1.0 open, 1.1 and 1.2 met |
-| Across buckets, four keys of one set in turn | one event per two cycles | 4.000 (release 1.1 bench) | 2.000 | 2.000 | 1.0 open, 1.1 and 1.2 met |
-| Across buckets, fills in consecutive slots | one event per two cycles | not measured | 2.125 to 2.188 when two to four keys fill together (bench, design review E7) | 2.000 for two, three and four keys of one set and 2, 4 and 16 keys of different sets from empty buckets (sign-off goals) | open in 1.0 and 1.1 (`signoff/pending`), met in 1.2 |
-| Stripes | at most one per 16 insertions | 501 stripes for 8,000 dirty events in the stress window (one per 16.0), counted by `make access-count` | 501 for 8,000 in its stress window (run 10, `make eco-reports`) | 496 stripes in its stress window, which now holds sixteen keys in plain round robin from empty buckets, sixteen descriptors back to back every 512 cycles; 528 for 8,679 insertions over the busy phase, checked by the bench (run 13) | met |
-| Runs of r events of one key in turn with another key | 2 + (r-1) cycles a run: 3, 4, 5 | 6, 6, 8 (same set), 4, 4, 6 (other set), release 1.2 bench | 4, 6, 6 and 4, 4, 6 | 3, 4, 5 and 3, 4, 5 (sign-off goals, run 13) | met in 1.2; open in 1.0 and 1.1 (`signoff/pending`) |
-| Utilization | 56% at RTL freeze | 55.6%, core 268.92 x 179.28 um | 56.2% placed (own check) | 57.6% placed (own check fails: 56% with 1% either way; run 13); synthesis puts release 1.2's RTL a point over release 1.1's, and area recovery on its placement reached 57.1% and then overflowed the route (run 15, not used) | 1.0 and 1.1 met, 1.2 open (`signoff/pending`) |
-| Die area goal | at most 50,167 um2 | 50,167 um2 (273.24 x 183.60 um, 1.49:1) | 50,167 um2, outline frozen | 50,167 um2, outline frozen | met |
-| Size | about 50,000 placed instances | 65,879 synthesized cells, 76,154 placed cells; the 48 in-flight entries take 32,374 | 65,616 synthesized, 75,918 placed | 69,305 synthesized, 69,073 in sign-off's count (buffers and ties aside), 80,791 in the final netlist by the own SLVT check | over: entries at the minimum of 48 |
-| SLVT | at most 28% of cells | 0% | 0% | 0% | met (own check) |
-| Scan | 32 chains, 8 per group, lengths within 2% | 32 chains of 508 to 509 flops, 0.20% | the same chains, 0.20% | 32 chains of 532 to 542 flops, 1.88% (run 13) | met (own check) |
-| Shift stagger | within 100 ps of 1.25 ns at the flops | 45.1 ps at SS, 28.1 ps at FF | 44.2 ps at SS, 28.7 ps at FF | 67.3 ps at SS, 33.1 ps at FF | met (own check) |
-| Static IR, functional stress window | under 3% at 1.25x power (2.4% at the workload) | 1.56% VDD, 1.43% VSS at 31.1 mW | 1.57% VDD, 1.45% VSS at 31.0 mW | 1.55% VDD, 1.45% VSS at 32.2 mW (run 13, window with the stripe bursts) | met, estimate |
-| Power, same-bucket phase | recorded beside the stress window | 23.9 mW (96.7 to 1,236.5 ns, `flc-same-bucket`, run 09 by hand and run 10 by `make same-bucket`) | 23.8 mW (the same phase, `make eco-same-bucket`, run 10) | 29.7 mW (the same phase, `make eco2-same-bucket`, run 13) | below the stress window in all three, which sign-off's IR covers |
-| Static IR, shift | as above | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off); 0.68% and 0.93% by the own script | 0.78% VDD, 1.08% VSS at 11.6 mW (sign-off, `flc-eco-shift`); 0.67% and 0.92% by the own script | 0.80% VDD, 1.11% VSS at 12.4 mW (sign-off, `flc-eco2-shift`, run 13); 0.69% and 0.94% by the own script | met, estimate |
-| SRAM power | 2.0, 1.6, 0.8 mW accessed every cycle, 0.05 mW idle in shift | generated views give exactly these; 0.051 mW a macro in shift | the same views | the same views | met |
-| SRAM clock lead | about 60 ps ahead of the group's flops | 63.5 ps for one in-flight SRAM, 42 to 46 ps for the other and the directory, -39 to +34 ps for the bucket SRAMs (SS) | clock tree frozen from 1.0 | clock tree frozen from 1.1; the new flops hang on existing leaves or on 141 copies of leaf drivers | not met; no path needs it |
-| Hold buffers | under 8% of cell area | 1.62% | 1.63% | 1.83% | met (own check) |
-| DRC, LVS | no class of error beyond a stock block's | passed, with the SRAM cells empty in the GDS | passed, the same | passed, the same | met |
-| Scan shift and BIST on the final netlist | pass | 32 chains, 16,273 flops, 1,022 shifts, 0 errors; BIST passes clean and fails on each of three stuck-at faults | the same figures on the ECO netlist | 32 chains, 17,109 flops, 1,088 shifts, 0 errors; BIST passes clean and fails on each of three stuck-at faults (run 13) | met (own check) |
-| Four-state check | no unknown at outputs after reset | 0 unknown of 14,014 samples, RTL and netlist | 0 of 14,014, patched RTL and ECO netlist | 0 of 14,014, patched RTL and ECO netlist | met (own check) |
-| Bench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | 12 runs pass; 100% and 100%; 28 of 30 and 19 of 20 | 12 runs pass (patched bench); 100% and 100%; 28 of 30 and 19 of 20 | 12 runs pass (release 1.2 bench with the write-back cases); 100% of 1,115 lines and 544 branches; 28 of 30 and 20 of 20 (run 13) | met |
-| Hand-off views | every view built and read back | GDS, LEF, Liberty (func, shift, capture at SS and FF), netlists, SPEF, SDC per mode, scan description; 21 read-back checks pass, SDC slack within 0.74 ps of sign-off | the same views from the ECO layout in `build/eco/views` (`make eco-views`); 21 read-back checks pass, SDC slack within 0.16 ps of sign-off | the same views in `build/eco2/views` (`make views`); 21 read-back checks pass, SDC slack within 1.6 ps of sign-off (run 13) | met |
+Release 1.3 mends the notice path of release 1.2 (design review G9). In
+release 1.2 the in-flight store took a completion only after the last notice
+of the one before, and its notice walk read the records straight from the
+record SRAMs' read data, which every descriptor read spoiled. With one new
+stripe every 16 cycles the notice port then sent 16 notices in 27 cycles, the
+48 entries ran out, and a long stream into one bucket settled at 1.688 cycles
+per event. Release 1.3 checks the next completion while the current walk's
+notices go out and reads its records into a 512-bit walk register, half by
+half as the walk ahead frees them, so walks follow each other with one notice
+per cycle (`eco/rtl3.patch`, `flc_inflight.sv` only; interface page,
+Completion). Its bench patch `eco/tb3.patch` answers completions in order of
+acceptance, and the workload run now takes the same-bucket figure and the
+run-length figures over long streams at steady state.
 
-## Release 1.2
+- Layout (run 16, `runs/16_release_1_3.rst`): `make handoff` from the patched
+  sources, in the flow of release 1.0 with three changes (commit c590b83).
+  Global placement keeps none of its trial repairs, and holds a 5 um strip in
+  front of each in-flight SRAM's pin edge to half density. Global route left
+  one M6 gcell edge one track over its adjusted capacity at the west pin edge
+  of the low in-flight SRAM, which the stage now passes to detailed routing
+  (up to two such edges); detailed routing ended with no violation.
+  Placed utilization 56.9% (own check passes), 69,608 synthesized cells
+  (17,609 flops), 77,696 placed cells without fill and taps.
+- Sign-off: `signoff/flc.toml` (`flc`) with the locked limits, the patched
+  sources' design file and goals on every across-bucket pattern, one bucket
+  and every run length. `--record` at commit 0e78f31 wrote its figures to
+  `runs/signoff.csv`; `--release` at commit d921aa3 passed with 29 checks
+  (33 minutes with 11 cores): setup +31.0 ps and hold +11.0 ps, 31.1 mW in
+  the stress window, drop 1.55% VDD and 1.48% VSS, every goal met.
+  `flc-shift` (power and IR of the shift workload): 12.2 mW, drop 0.79% VDD
+  and 1.10% VSS. `make same-bucket`: 30.0 mW over the 24,000-event stream.
+- Own checks on the final layout and netlist (`make own-checks`): all pass.
+  Chains 32 of 550 to 551 flops (0.18%), 8 per group; scan shift through every
+  chain (17,609 flops, 1,106 shifts, 0 errors); shift stagger 60.3 ps at SS
+  and 39.8 ps at FF; hold buffers 1.24% of cell area; SLVT 0%; shift IR
+  0.70% VDD and 0.94% VSS; BIST on the netlist (4 runs); the four-state check
+  on RTL and netlist (0 unknown of 14,014 samples); utilization 56.9%.
+- Views (`make views`, `make views-check`): every view is built; 20 of 21
+  read-back checks pass. The shift mode's worst setup slack at SS, 1.9 ns,
+  reads 3.0 ps higher from the views than in sign-off, against the check's
+  tolerance of 2 ps; every functional, capture and BIST figure is within
+  0.16 ps. The cause is not found (row release-1.3-views-shift-slack).
+- Mutants: at commit 0e78f31 sign-off's draw left three survivors within
+  its bars. Two are release 1.0's (a directory address bit under the BIST
+  select, and the ageing epoch's clear), which no port shows (release 1.0's
+  review). The third held `check_early` at 0 outside reset, which only an
+  early completion whose tag check waits past the cycle after its stripe's
+  last beat reaches. The replay run now has that case (commit d921aa3), and
+  the draw of the release run leaves only the first two.
+- Open (`signoff/pending`): the global route edge above (row
+  release-1.3-global-route), whose cause is the walk register's low half,
+  which takes the low in-flight SRAM's read data east across the macro; the
+  views' shift slack (row release-1.3-views-shift-slack). The same-bucket
+  stream reuses only two in-flight entries on release 1.3, since entries now
+  free as fast as stripes take them, so "every entry reused many times"
+  holds only for release 1.2's RTL, on which all 48 run out. CI's bench and
+  mutants take longer with the long streams: a CI run of commit 0e78f31 with
+  four sign-off cores on a loaded machine took 26 minutes, against an aim of
+  20.
+
+## Earlier releases
+
+Releases 1.1 and 1.2 were functional ECOs of the routed database of the
+release before. Their ECO stages, patch searches and sign-off
+configurations (`flow/eco_functional.tcl`, `flow/eco2_functional.tcl`,
+`flow/area_recovery.tcl`, `tools/eco_patch.sh`, `tools/eco2_patch.sh`,
+`scripts/eco_*.py`, `signoff/flc_eco*.toml`, the hints in `eco/`) stay in the
+tree but are no longer part of the build or CI. They run at commit c157034,
+where `make signoff` builds and signs off all three releases
+(`make eco-signoff`, `make eco2-signoff`); the make targets named in the
+sections below are those of that commit.
+
+### Release 1.2
 
 Release 1.2 is the functional ECO of release 1.1 that closes design review
 E7 and E4 (`doc/release_1_2.rst`; review findings G1 to G12 and H1 to H11 in
@@ -201,7 +221,7 @@ RTL (run 11).
   but release 1.2's floorplan check, 263 minutes
   (`runs/14_make_signoff_three_releases.rst`).
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is the functional ECO of release 1.0 that closes design review
 F1: keys of one directory set sent in turn took two slots an event, because
@@ -247,7 +267,7 @@ No flop is added. Its run is run 09 and its commit d0ade3e
   release 1.0's global route stage (run 10 record). The routing use per tile
   is `runs/routing_use_1_1.png` (run 10, `make eco-reports`).
 
-## Release 1.0
+### Release 1.0
 
 Release 1.0 is commit 8ede64c, built and signed off by run 08 (record in
 `runs/07_closure_and_release.rst`) and again, with `--release`, in runs 09 and 10.
@@ -275,31 +295,30 @@ or is an estimate (release 1.1 shares all but the first):
 
 ## RTL freeze
 
-The RTL is frozen from commit 2ca4cef. The outline is fixed from the first
-full placement (run 05) at a die of 273.24 x 183.60 um (50,167 um2) with a
-core of 268.92 x 179.28 um (48,212 um2), in `flow/settings.tcl`. From here an
-RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 2ca4cef (release 1.0). The outline is fixed from
+the first full placement (run 05) at a die of 273.24 x 183.60 um (50,167 um2)
+with a core of 268.92 x 179.28 um (48,212 um2), in `flow/settings.tcl`. Every
+later RTL change is a patch in `eco/` with a reason from a report, a review or
+a failing test, and `rtl/` and `tb/` stay as the specification's lock holds
+them.
 
 ## Use
 
-    make ci          # what CI runs: bench and mutants on the RTL, flow through global placement,
-                     # equivalence, early sign-off, floorplan and scan checks, and the benches of
-                     # releases 1.1 and 1.2 on their patched copies
+    make ci          # what CI runs: the bench, coverage and mutants on release 1.3's sources,
+                     # the flow through global placement, equivalence, early sign-off, and the
+                     # floorplan and scan checks
     make model       # protocol models (outside CI)
+    make bench       # the bench's twelve runs on release 1.3's sources
     make signoff     # every stage from a clean checkout to GDS, the whole sign-off on both
-                     # workloads, the own checks, the views' read-back and the reports, for
-                     # release 1.0, then release 1.1 (make eco-signoff) and release 1.2 (make
-                     # eco2-signoff)
-    make eco-layout  # release 1.1: the functional ECO of release 1.0 in build/eco
-    make eco2-layout # release 1.2: the functional ECO of release 1.1 in build/eco2 (run 13);
-                     # make eco2-bench runs its bench; both patch searches start from the
-                     # committed hints in eco/ (make eco-patch-hints, eco2-patch-hints renew them)
-    make views       # hand-off views of release 1.2 in build/eco2/views (make views-check reads
-                     # them back); make eco-views builds release 1.1's in build/eco/views and
-                     # make layout-views release 1.0's in build/flc/views
+                     # workloads, the own checks, the views' read-back and the reports
+    make views       # hand-off views in build/flc/views (make views-check reads them back)
+    make same-bucket # power over the same-bucket phase of the workload run
     make reports     # pictures, SRAM clock arrivals, drop maps and cells by unit in build/reports
 
-The test command, which CI runs, is `make ci`.
+Every target first writes release 1.3's sources to `build/src` (release
+1.0's `rtl/` and `tb/` with the patches of `eco/`), and does so again only
+when the content of its inputs changes. The test command, which CI runs, is
+`make ci`.
 
 ## Layout of the repository
 
@@ -308,11 +327,11 @@ The test command, which CI runs, is `make ci`.
 | `rtl/` | the RTL, one module per file |
 | `models/` | behavioural models of the three SRAM macros, with fault plusargs for BIST |
 | `tb/` | testbench and reference model of release 1.0 (locked) |
-| `eco/` | the RTL and bench patches of releases 1.1 and 1.2 |
+| `eco/` | the RTL and bench patches of releases 1.1, 1.2 and 1.3, applied in order to make release 1.3's sources, and the patch-search hints of the ECOs of releases 1.1 and 1.2 |
 | `tests/` | four-state and access-count harnesses, meeting cases |
 | `model/` | protocol models and their runner |
 | `constraints/` | SDC by mode |
-| `flow/` | layout stages, one Tcl file a stage, the views stage, and their settings |
+| `flow/` | layout stages, one Tcl file a stage, the views stage, and their settings; the ECO stages of releases 1.1 and 1.2, outside the build |
 | `scripts/` | own checks and flow scripts (scan, targets, power views, views, pictures, GDS) |
 | `signoff/` | sign-off configurations, the specification's limits, known misses |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |

@@ -147,8 +147,9 @@ release 1.0's two survivors. A check at commit 2595869 that counts the 16
 notices of a completion taken in its stripe's last beat did not reach that
 survivor.
 
-CI (``.ci/run`` with an empty HOME on a clean clone of 0e78f31, four
-sign-off cores, the machine loaded by the sign-off run) passed in 1,544 s.
+CI (``.ci/run`` with an empty HOME on a clean clone) passed in 1,544 s for
+0e78f31 (four sign-off cores, the machine loaded by the sign-off run) and in
+751 s for ce42c8a on an idle machine.
 
 Not run
 -------

@@ -124,9 +124,9 @@ run-length figures over long streams at steady state.
   stream reuses only two in-flight entries on release 1.3, since entries now
   free as fast as stripes take them, so "every entry reused many times"
   holds only for release 1.2's RTL, on which all 48 run out. CI's bench and
-  mutants take longer with the long streams: a CI run of commit 0e78f31 with
-  four sign-off cores on a loaded machine took 26 minutes, against an aim of
-  20.
+  mutants take longer with the long streams; `.ci/run` on a clean clone of
+  commit ce42c8a with an empty HOME passed in 12.5 minutes (26 minutes for
+  commit 0e78f31 with four sign-off cores on a loaded machine).
 
 ## Earlier releases
 

@@ -292,7 +292,7 @@ the RTL patch has; the plan now states them.
    * - G9
      - Each descriptor read during a notice walk costs the walk about seven cycles, and a completion is taken only after the last notice of the one before. At one stripe every 16 cycles the notice port then sends 16 notices in 27, the entries run out, and a long stream into one bucket settles at 1.688 cycles per event in release 1.2.
      - high
-     - Release 1.3: the next completion is checked and its records are read into a walk register while the current walk's notices go out, so walks follow each other at one notice per cycle and descriptor reads no longer touch the walk's records.
+     - Release 1.3: the next completion is checked and its records are read into a walk register while the current walk's notices go out, so in a stream into one bucket walks follow each other at one notice per cycle, and descriptor reads no longer touch the walk's records.
      - ``+test=workload`` (same-bucket phase of 24,000 events, judged on the second half)
    * - G10
      - About 780 new flops, most of them at the east end, would lengthen the chains of one scan group by about 20% against the 2% target.

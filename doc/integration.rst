@@ -107,7 +107,8 @@ following.
 The block takes completions while the notices of earlier ones go out. Once a
 checked completion waits behind the next walk, ``cpl_ready`` stays low until
 the walk ahead has handed its last notice to the notice port, so it can stay
-low for as long as the cache holds ``notice_ready`` low.
+low for as long as the cache holds ``notice_ready`` low. It also stays low for
+one or two cycles while the block starts a descriptor (interface, Completion).
 
 Test controller
 ---------------

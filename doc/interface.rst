@@ -342,12 +342,16 @@ go out. One that passes the check waits as the next walk until the walk ahead
 has handed its last record to the notice port, and its records are read while
 it waits. When the back-end returns each completion as soon as its stripe is
 in flight and ``notice_ready`` stays high, the notices of consecutive
-completions follow each other with no idle cycle. ``cpl_ready`` is low in the
-cycle after each transfer, and while a checked completion waits behind the
-next walk. In that case the next completion can transfer in cycle ``T+1`` at
-the latest, where ``T`` is the cycle in which the last notice of the walk ahead
-transfers, one cycle later for each cycle from ``T`` on in which the block
-loads a descriptor header.
+completions in a stream into one bucket follow each other with no idle cycle.
+After a walk of nine records or fewer, or while descriptors stream back to
+back, the next walk can start a few cycles after the last notice of the one
+ahead. ``cpl_ready`` is low in the cycle after each transfer and while that
+completion waits for its check. It waits behind the next walk, and while the
+block starts a descriptor, which takes one cycle, or two when a snapshot is
+written first. Behind the next walk, the next completion can transfer in cycle
+``T+1`` at the latest, where ``T`` is the cycle in which the last notice of the
+walk ahead transfers, one or two cycles later for each descriptor that the
+block starts from ``T`` on.
 
 Notice actions. Each record of a stripe keeps a state that the events applied
 to its key after the stripe was taken can change. A dirty event for the page
@@ -513,7 +517,7 @@ by core reset.
      - ``CPL_DROPPED``
      - RO
      - 0
-     - completions dropped as not in flight
+     - completions dropped
    * - 0x01C
      - ``NOTICES``
      - RO

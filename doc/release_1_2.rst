@@ -98,8 +98,9 @@ notices in 27 cycles (9 from a completion to its first notice, 16 notices,
 3 from the last notice to the next completion), the entries run out, and a
 long stream into one bucket settles at 1.688 cycles per event (design review
 G9). Release 1.3 mends it: the next completion is checked and its records are
-read into a walk register while the current walk's notices go out, so walks
-follow each other with one notice per cycle (interface page, Completion).
+read into a walk register while the current walk's notices go out, so in a
+stream into one bucket walks follow each other with one notice per cycle
+(interface page, Completion).
 
 Beat selection. Beats 1 and 2 are row bits 0 to 255, which the first record
 SRAM holds, and beats 3 and 4 are bits 256 to 511, in the second. Each SRAM's

@@ -524,8 +524,12 @@ register in two halves: records 0 to 7 once the walk ahead has sent its own
 records 0 to 7, and records 8 to 15 once the walk ahead has ended. A
 descriptor read takes the SRAMs' read data but not the walk register, so it
 costs the walk nothing, and a read for the walk register waits while the
-stripe issue holds the read data for its beats. So notices leave one per cycle
-across completions, and none of these waits depends on the intake.
+stripe issue holds the read data for its beats. So in a stream into one bucket
+notices leave one per cycle across completions. After a walk of nine records
+or fewer the low half of the next walk is read in or after that walk's last
+cycle, and while descriptors go out back to back its reads wait for the beats,
+so the next walk can start a few cycles after the last notice of the one
+ahead. None of these waits depends on the intake.
 
 The interface page states the resulting rule for the cache, that a notice
 which transfers in cycle T reflects every event accepted in cycle T-7 or

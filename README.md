@@ -76,8 +76,8 @@ stripe every 16 cycles the notice port then sent 16 notices in 27 cycles, the
 48 entries ran out, and a long stream into one bucket settled at 1.688 cycles
 per event. Release 1.3 checks the next completion while the current walk's
 notices go out and reads its records into a 512-bit walk register, half by
-half as the walk ahead frees them, so walks follow each other with one notice
-per cycle (`eco/rtl3.patch`, `flc_inflight.sv` only; interface page,
+half as the walk ahead frees them, so in a stream into one bucket walks follow
+each other with one notice per cycle (`eco/rtl3.patch`, `flc_inflight.sv` only; interface page,
 Completion). Its bench patch `eco/tb3.patch` answers completions in order of
 acceptance, and the workload run now takes the same-bucket figure and the
 run-length figures over long streams at steady state.
